@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. A second review of the plan added
+cases R1 to R5. Each row gives the failing case, its severity, the fix now in
+the specification (or the reason for none) and the testbench run or flow run
+that covers it. Runs are the ``+test=`` names of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A pass schedule of 12 ceil(16 / L) cycles gives 48 cycles a gate at
+       five lanes, with bins 16 to 19 computed for nothing, and 72 at three.
+     - serious
+     - Bins form one stream across gates, 192 / L cycles a gate on average;
+       the operand store keeps two gates where 16 is not a multiple of L.
+     - ``workload`` prints ``gate_cycles``; every run compares every result
+       with the model, which emits each bin of each gate once
+   * - DR2
+     - The read decision in cycle c loaded the operand registers in cycle c,
+       before the bank's data reached the read registers.
+     - serious
+     - The read carries its capture one cycle later; the operand store loads
+       only from full read registers at a release.
+     - ``conflict``
+   * - DR3
+     - The solver overwrote the pair waiting for the swap, and a CPI ran with
+       the wrong notch.
+     - serious
+     - Pairs are free, written, pending or active; the solver never writes
+       the active pair; a start while busy ends with ERROR. A start while a
+       pattern is pending drops it first (changed by R1), so a half-written
+       pair is never pending.
+     - ``pattern``
+   * - DR4
+     - The inhibit flag of the CPI in processing loaded on the header leaf
+       and missed gate 0's results.
+     - serious
+     - The flag loads at the start event on the sequencer's start leaf.
+     - inhibit revision's bench (not built yet)
+   * - DR5
+     - The first CPI after reset was processed with the SRAMs' power-up
+       contents; a core reset during a solve could leave a half-written
+       pair active.
+     - serious
+     - Reset clears the pattern state; a CPI with no active pattern gives no
+       results and sets ``NO_PATTERN``.
+     - ``errors`` (CPI before the first pattern), ``reset_core`` (reset
+       during a solve)
+   * - DR6
+     - A header that cut slot 11 short left the CPI unprocessed; a cut slot
+       sent stale gates.
+     - serious
+     - Processing starts at slot 11's last gate or at the header that ends
+       it; gates past a slot's length read as zero; ``SHORT_PULSE``.
+     - ``errors`` (cuts in slots 0, 5 and 11)
+   * - DR7
+     - Samples above the rate let slot 0 overtake the read, which then
+       stayed held and never ended.
+     - serious
+     - The sequencer ends the CPI at once, sets ``OVERRUN`` and goes idle.
+     - ``errors`` (bursts at and above the limit)
+   * - DR8
+     - A core reset in mid-CPI restarted the pulse count, so later CPIs mixed
+       two transmitter CPIs.
+     - serious
+     - A CPI starts only at a header with time 0; after any reset the writer
+       waits for one.
+     - ``reset_core``
+   * - DR9
+     - A late solve was swapped into the following CPI; the times could
+       change during a run.
+     - serious
+     - Times are copied at ``START``; a start while busy ends with ERROR; a
+       pattern activates only for a CPI with its own times (R1);
+       ``PATTERN_KEPT``.
+     - ``pattern``
+   * - DR10
+     - Equal or two distinct times make the normal matrix singular; absolute
+       times overflow; projected weights near 1.25 wrap.
+     - serious
+     - Times are normalized by a shift; fewer than three distinct times or a
+       pivot below 2^-12 is rejected; weights have one integer bit and
+       saturate.
+     - ``solver``
+   * - DR11
+     - Two rows of 4,069 um with 20 um gaps did not fit the 52% outline.
+     - serious
+     - History banks of a group stand 10 um apart, blocked to placement; the
+       rows set the width and the area the height.
+     - floorplan check script; placement run
+   * - DR12
+     - The size limit of 62,000 cells lets the netlist reach 93,000.
+     - serious, not changed
+     - The limit is a ceiling; the count is tracked against 31,000 and sets
+       ``LANES``.
+     - synthesis record in the run records
+   * - DR13
+     - A CPI of 1 gate a pulse is shorter than the solver's run.
+     - minor
+     - The gate count is 64 to 1,024; the solver takes a fixed 16,384 cycles,
+       inside the shortest CPI of 62,400.
+     - ``ahb`` (out-of-range ``GATES`` refused)
+   * - DR14
+     - A write of the gate count in mid-CPI made the slots of one CPI differ.
+     - minor
+     - The writer copies ``GATES`` at each time-0 header.
+     - ``errors``
+   * - DR15
+     - A core reset just after the acknowledge cleared the read data of an
+       access that ended OKAY.
+     - minor
+     - The read-data holding register has no reset.
+     - ``reset_core``
+   * - DR16
+     - SRAM input hold is 0.87 ns at the slow corner, and hold is checked
+       there too.
+     - minor
+     - Hold is repaired with both corners loaded.
+     - sign-off hold slack, slow and fast (not run yet)
+   * - DR17
+     - The block took the whole IR budget and put its supply pins on
+       TopMetal2.
+     - minor
+     - Supply pins on TopMetal1; TopMetal2 left to the chip; 1.5% design
+       budget.
+     - sign-off ``ir`` (not run yet); integration notes
+   * - R1
+     - A pattern solved for the next CPI became active one CPI early and
+       filtered the old stagger's echoes.
+     - serious
+     - At a CPI's start a pending pattern activates only if its times equal
+       the CPI's recorded header times; otherwise it stays pending and
+       ``MISMATCH`` is set. ``START`` replaces a pending pattern.
+     - ``pattern``
+   * - R2
+     - Lowering the gate count zeroed most pulses of the CPI still in
+       processing, because later headers restarted their written lengths.
+     - serious
+     - The sequencer copies all twelve lengths and the gate count at the
+       start of processing.
+     - ``errors`` (1,024 to 64 gates between consecutive CPIs)
+   * - R3
+     - A fabric reset during a write could clear the held address or data
+       while the request was still seen by the core.
+     - serious
+     - The held address, write flag and data have no reset and load only
+       when an access is accepted; the request is a level of a four-phase
+       handshake.
+     - ``reset_fabric`` (reset in each cycle of a write)
+   * - R4
+     - An access during or just after a fabric reset could be lost with an
+       OKAY response.
+     - serious
+     - In fabric reset the slave drives ``hreadyout`` 0 and ``hresp`` 1, and
+       1 and 1 in the first cycle after it, so any open data phase ends with
+       ERROR.
+     - ``reset_fabric``
+   * - R5
+     - The Doppler frequencies of the bins were not defined.
+     - serious
+     - Bin k is at k ``STEP`` / 2^32 turns a cycle, a fixed grid; ``STEP``
+       is copied with the times at ``START``.
+     - ``solver``, ``workload``
