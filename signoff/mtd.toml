@@ -22,3 +22,42 @@ vars = { MODE = "func" }
 name = "shift"
 sdc = ["flow/mtd.sdc"]
 vars = { MODE = "shift" }
+
+# bus handshake: request, acknowledge and core-alive levels
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.req_reg", "u_bridge.ack_reg", "u_bridge.core_alive_reg"]
+reason = "request, acknowledge and core-alive levels, each through two flip-flops of mtd_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.hold_addr*", "u_ahb.hold_write_reg", "u_ahb.hold_wdata*", "u_bridge.rdata_hold*", "u_bridge.refused_reg"]
+reason = "held access and read data; read only once the synchronized request or acknowledge is seen"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through mtd_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives the reset pins"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode is compared"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite needs only htrans[1]: IDLE and BUSY both get a zero-wait OKAY, NONSEQ and SEQ are handled alike"
+
+[[allow]]
+what = "constant_output"
+names = ["res_flag"]
+reason = "0 in the base revision; the inhibit revision drives it"

@@ -1,0 +1,107 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build/mtd
+SIGNOFF_OUT := build/signoff
+
+# yosys-abc hangs with a long TMPDIR
+export TMPDIR := /tmp
+export BUILD_DIR := $(BUILD)
+export NETLIST := $(BUILD)/synth/mtd.v
+export SDC := flow/mtd.sdc
+
+OPENROAD := openroad -no_init -no_splash -exit
+FLOW := flow/settings.tcl flow/load.tcl flow/mtd.sdc
+
+.PHONY: all synth floorplan pdn place_global place check ci clean FORCE
+all: place
+
+# A stage reruns when the content of its inputs changes, not their dates: the
+# checkout is laid anew while build/ persists. Each stamp holds the tool
+# version and the hashes of the stage's files and of the stage before it, and
+# is rewritten only when that text changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(1); sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# runs one stage into its folder's log and shows the end of the log if it fails
+define run
+	@rm -f $@
+	@echo "$(1): started"
+	@start=$$(date +%s); \
+	$(2) > $(@D)/$(1).log 2>&1 || { tail -n 40 $(@D)/$(1).log; echo "$(1): failed, see $(@D)/$(1).log"; exit 1; }; \
+	echo "$(1): done in $$(( $$(date +%s) - start )) s"
+endef
+
+# synthesis
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,yosys -V,design.json flow/synth.tcl $(sort $(wildcard rtl/*.sv)))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	$(call run,synth,yosys -c flow/synth.tcl)
+
+synth: $(NETLIST)
+
+# floorplan, macros, pins and scan replacement
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/floorplan.tcl $<)
+
+$(BUILD)/floorplan/mtd.odb: $(BUILD)/floorplan/inputs.sha $(NETLIST)
+	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+floorplan: $(BUILD)/floorplan/mtd.odb
+
+# power grid
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/pdn.tcl $<)
+
+$(BUILD)/pdn/mtd.odb: $(BUILD)/pdn/inputs.sha $(BUILD)/floorplan/mtd.odb
+	$(call run,pdn,$(OPENROAD) flow/pdn.tcl)
+
+pdn: $(BUILD)/pdn/mtd.odb
+
+# global placement
+$(BUILD)/place_global/inputs.sha: $(BUILD)/pdn/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/place_global.tcl $<)
+
+$(BUILD)/place_global/mtd.odb: $(BUILD)/place_global/inputs.sha $(BUILD)/pdn/mtd.odb
+	$(call run,place_global,$(OPENROAD) flow/place_global.tcl)
+
+place_global: $(BUILD)/place_global/mtd.odb
+
+# detailed placement, repair, timing reports and the picture
+$(BUILD)/place/inputs.sha: $(BUILD)/place_global/inputs.sha FORCE
+	$(call stamp,openroad -version; klayout -v,$(FLOW) flow/place.tcl scripts/layout_png.py $<)
+
+$(BUILD)/place/mtd.odb: $(BUILD)/place/inputs.sha $(BUILD)/place_global/mtd.odb
+	$(call run,place,$(OPENROAD) flow/place.tcl)
+
+place: $(BUILD)/place/mtd.odb
+
+# floorplan and scan targets on the placed design
+check: $(BUILD)/place/mtd.odb
+	CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# continuous integration: the bench, the flow through global placement, the
+# floorplan check on its database and on a bad input, and the early sign-off
+ci:
+	signoff run signoff/mtd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	$(MAKE) place_global
+	CHECK_DB=$(BUILD)/place_global/mtd.odb CHECK_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	@echo "floorplan check on tests/cases/bad_settings, which must fail"
+	@if CHECK_DB=$(BUILD)/place_global/mtd.odb CHECK_SETTINGS=tests/cases/bad_settings/settings.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/bad_settings.log 2>&1; then \
+	  cat $(BUILD)/bad_settings.log; echo "the check passed a bad input"; exit 1; \
+	fi
+	@grep -E "^FAIL  settings:(layers|utilization)" $(BUILD)/bad_settings.log
+	@grep -q "^FAIL  settings:layers" $(BUILD)/bad_settings.log
+	@grep -q "^FAIL  settings:utilization" $(BUILD)/bad_settings.log
+	signoff run signoff/mtd.toml --early $(BUILD)/place_global/mtd.odb --out $(SIGNOFF_OUT)/ci-early
+
+clean:
+	rm -rf $(BUILD) $(SIGNOFF_OUT)/ci-bench $(SIGNOFF_OUT)/ci-early

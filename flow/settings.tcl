@@ -1,0 +1,82 @@
+# paths
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/mtd"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/mtd/synth/mtd.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "flow/mtd.sdc"}]
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set history_master RM_IHPSG13_1P_1024x32_c2_bm_bist
+set coef_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [list $sram_dir/lef/$history_master.lef $sram_dir/lef/$coef_master.lef]
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+
+# the SRAM fast view is characterized at -55 C, the cells at -40 C
+set corners {slow fast}
+set corner_libs(slow) [list \
+  $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $sram_dir/lib/${history_master}_slow_1p08V_125C.lib \
+  $sram_dir/lib/${coef_master}_slow_1p08V_125C.lib]
+set corner_libs(fast) [list \
+  $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $sram_dir/lib/${history_master}_fast_1p32V_m55C.lib \
+  $sram_dir/lib/${coef_master}_fast_1p32V_m55C.lib]
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# run
+set threads 8
+set flow_mode flow
+
+# floorplan
+set utilization 0.52
+set repair_allowance 0.06
+set min_core_width 4220.0
+set core_margin_x 4.80
+set core_margin_y 3.78
+set history_gap 10.0
+set group_gap 20.0
+set pair_gap 50.0
+set macro_halo 4.0
+set min_row_width 15.0
+
+# west to east in each row: three history slots, the pair, three history slots
+set north_history_slots {0 1 2 3 4 5}
+set south_history_slots {6 7 8 9 10 11}
+set north_pair 0
+set south_pair 1
+
+# routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set pin_hor_layers {Metal3}
+set pin_ver_layers {Metal2}
+set pin_min_distance 0.96
+
+# tracks on the cell grid, not the platform's
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# scan
+set scan_chains 8
+set scan_clock_mixing no_mix
+set scan_stitched 0
+
+# power grid
+set rail_width 0.44
+set top_strap_width 2.20
+set top_strap_pitch 75.60
+set top_strap_offset 13.60
+set macro_strap_width 2.00
+set macro_strap_spacing 2.00
+set macro_strap_pitch 20.00
+set macro_strap_offset 4.00
+
+# placement
+set place_density 0.60
+set timing_driven_placement 0
+set setup_margin 0.0
+set tns_end_percent 100

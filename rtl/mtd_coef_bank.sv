@@ -1,0 +1,32 @@
+module mtd_coef_bank (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  input  logic [63:0] mask,
+  output logic [63:0] rdata
+);
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist sram (
+    .A_CLK(clk),
+    .A_MEN(enable & ~scan_en),
+    .A_WEN(write),
+    .A_REN(~write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM(mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule
