@@ -6,6 +6,10 @@ SHELL := /bin/bash
 BUILD := build/mtd
 SIGNOFF_OUT := build/signoff
 
+# installed kit and flow, where the environment names none
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 # yosys-abc hangs with a long TMPDIR
 export TMPDIR := /tmp
 export BUILD_DIR := $(BUILD)

@@ -126,7 +126,11 @@ Ports
      - both
      - scan chain outputs, 0 in the RTL until the chains are stitched
 
-Every output is driven by a flip-flop. Every input is read by the logic.
+Every output is driven by a flip-flop, except ``res_flag``, which is a
+constant 0 in the base revision, and ``scan_out``, which is tied to 0 until
+the chains are stitched. Every input is read by the logic except
+``ahb_htrans[0]``: IDLE and BUSY get the same answer, and so do NONSEQ and
+SEQ.
 
 Resets
 ------
@@ -147,7 +151,10 @@ registered at that edge or later is taken.
 
 A fabric reset clears the bus interface only. The core keeps running and keeps
 its registers. The held address, write flag and write data of the bus
-interface have no reset.
+interface have no reset, and neither have the two fabric synchronizers of the
+core's acknowledge and ``core alive`` flag, which follow the core's live
+levels while the fabric is in reset. The core's read-data holding register
+and its refusal flag have no reset either.
 
 Sample input
 ------------
@@ -265,8 +272,12 @@ Per cycle c, while processing is active:
 * Processing ends at the end of the last cycle of the pass that holds
   stream index 16 G - 1.
 
+A start event at the edge at which processing ends (the end of the last pass
+or an overrun) finds processing still active, so that CPI is skipped.
+
 A pass that starts in cycle c puts lane l's result on the ports in cycle
-c + 20 + l. Results therefore leave in stream order, gate by gate and bin 0 to
+c + 20 + l. In every cycle without a result, ``res_valid`` and all other
+result ports are 0. Results therefore leave in stream order, gate by gate and bin 0 to
 15 within a gate, every bin of every gate once.
 
 Lane arithmetic
@@ -343,11 +354,13 @@ sees ``core alive`` at 0, the access ends with ERROR and ``req`` goes to 0.
 first edge after it, read in the fabric through two ``clk_fabric``
 flip-flops.
 
-While the fabric is in reset, ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1. In
-the first cycle after the fabric leaves reset they are 1 and 1, which ends
-with ERROR any data phase that began before or during the reset. An address
-phase is taken from the edge that ends that cycle. The fabric leaves reset at
-the second ``clk_fabric`` edge after ``rst_fabric_n`` rises.
+While the fabric is in reset, ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1.
+The synchronized reset rises at the second ``clk_fabric`` edge after
+``rst_fabric_n`` rises, and the third edge is the bus interface's first edge
+out of reset. In the cycle that begins at that third edge the outputs are 1
+and 1, which ends with ERROR any data phase that began before or during the
+reset. An address phase is taken from the fourth edge on, which ends that
+cycle, and is handled as any other access.
 
 Registers
 ---------

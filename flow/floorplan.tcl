@@ -91,6 +91,7 @@ if {[lsort -integer [array names coef]] ne {0 1 2 3}} {
 set north_pin_edge [expr {$core_uy - $history_height}]
 set south_pin_edge [expr {$core_ly + $history_height}]
 set spacing [list $history_gap $history_gap $group_gap $pair_gap $group_gap $history_gap $history_gap]
+# rows centred, on the 5 nm manufacturing grid
 set row_start [expr {round(($core_lx + ($core_width - $row_length) / 2.0) * 200) / 200.0}]
 
 set placed_macros {}
@@ -177,7 +178,6 @@ place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance
 
 # reports
 set report [open $out_dir/reports/floorplan.txt w]
-set core_box [$block getCoreArea]
 set die_box [$block getDieArea]
 puts $report [format "die          %.2f x %.2f um" \
   [expr {double([$die_box dx]) / $dbu}] [expr {double([$die_box dy]) / $dbu}]]

@@ -14,7 +14,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# setup with both corners loaded; hold waits for the clock tree
+# setup with both corners loaded, hold after the clock tree
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
 detailed_placement
 optimize_mirroring

@@ -33,7 +33,8 @@ set flow_mode flow
 
 # floorplan
 set utilization 0.52
-set repair_allowance 0.06
+# cell area that placement repair adds to the scan netlist, 7.6 % on the placed block
+set repair_allowance 0.075
 set min_core_width 4220.0
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -41,6 +42,8 @@ set history_gap 10.0
 set group_gap 20.0
 set pair_gap 50.0
 set macro_halo 4.0
+# row pieces narrower than this are dropped: those beside the coefficient banks lie between two
+# halos with no TopMetal1 strap over them, and their rails would float
 set min_row_width 15.0
 
 # west to east in each row: three history slots, the pair, three history slots
@@ -63,12 +66,15 @@ set track_pitch_y 0.42
 # scan
 set scan_chains 8
 set scan_clock_mixing no_mix
+# set to 1 with the stitching stage, so that the floorplan check requires the chains
 set scan_stitched 0
 
 # power grid
 set rail_width 0.44
 set top_strap_width 2.20
-set top_strap_pitch 75.60
+# straps every ten rows: the drop is mostly along the Metal1 rails and grows with the square of the
+# pitch, and at twenty rows it reached 1.9 % of the supply, over the block's 1.5 % budget
+set top_strap_pitch 37.80
 set top_strap_offset 13.60
 set macro_strap_width 2.00
 set macro_strap_spacing 2.00

@@ -66,8 +66,7 @@ module mtd_solver #(
     SUM_X,
     SUM_U1X,
     SUM_U2X,
-    WEIGHT,
-    FINISHED
+    WEIGHT
   } state_t;
 
   typedef enum logic [2:0] {
@@ -239,9 +238,9 @@ module mtd_solver #(
   logic                 negative;
   logic [4:0]           divide_count;
   logic [17:0]          trial;
-  logic [DEN_BITS+1:0]  divide_operand;
+  logic [DEN_BITS:0]    divide_operand;
   logic [18:0]          divide_low;
-  logic [17:0]          divide_high;
+  logic [DEN_BITS-18:0] divide_high;
   logic                 divide_phase;
   logic                 divide_carry;
   logic                 divide_bit;
@@ -452,14 +451,12 @@ module mtd_solver #(
       phase_run <= 1'b0;
       leading <= '0;
       zeros <= '0;
-    end else if (busy && cycle == 14'(SOLVE_CYCLES - 1)) begin
-      state <= IDLE;
     end else begin
       case (state)
         // patterns with fewer than three distinct times need no check of
         // their own: two times give N2 of at most 33, far below the pivot
-        // threshold, and all-zero times never leave LEADING, so either run
-        // ends rejected
+        // threshold, and all-zero times stay in LEADING until the next
+        // start, so either run ends rejected
         SPAN: begin
           leading <= leading | word_value;
           pulse <= pulse + 4'd1;
@@ -527,7 +524,7 @@ module mtd_solver #(
               NORM_2: begin
                 state <= BIN_STEP;
                 if (norm_2 < 34'(1 << 20)) begin
-                  state <= FINISHED;
+                  state <= IDLE;
                 end
               end
               SUM_U2X: begin
@@ -545,7 +542,7 @@ module mtd_solver #(
                   bin_word <= bin_word + 4'd1;
                 end
                 if (bin == 4'(BINS - 1)) begin
-                  state <= FINISHED;
+                  state <= IDLE;
                   accepted <= 1'b1;
                 end else begin
                   state <= BIN_STEP;
@@ -715,7 +712,7 @@ module mtd_solver #(
   // the next such sum may start while the division runs
   assign handed_over = !issue.valid && !operand_tag.valid && !raw_tag.valid && !product_tag.valid && !high_tag.valid && !acc_tag.valid
                        && !divide_waiting && !magnitude_step && !magnitude_high && !divide_start;
-  assign quiet = handed_over && !divide_busy && !write_busy;
+  assign quiet = handed_over && !divide_busy;
   assign overlap = (state == SUM_T) || (state == SUM_X) || (state == SUM_U1X) || (state == SUM_U2X && !part);
 
   // operand select
@@ -914,9 +911,9 @@ module mtd_solver #(
   assign divider_free = !divide_busy || divide_end;
   assign numerator = divide_shift ? {result_value, 16'd0} : {16'd0, result_value};
   assign trial = {remainder[16:0], quotient[23]};
-  assign divide_operand = remainder[DEN_BITS] ? {2'b00, denominator} : ~{2'b00, denominator};
+  assign divide_operand = remainder[DEN_BITS] ? {1'b0, denominator} : ~{1'b0, denominator};
   assign divide_low = {1'b0, trial} + {1'b0, divide_operand[17:0]} + 19'(!remainder[DEN_BITS]);
-  assign divide_high = {remainder[DEN_BITS:18], divide_bit} + divide_operand[DEN_BITS+1:18] + 18'(divide_carry);
+  assign divide_high = {remainder[DEN_BITS-1:18], divide_bit} + divide_operand[DEN_BITS:18] + 17'(divide_carry);
   assign quotient_value = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
   assign offset_value = negative ? 18'sd32 + $signed({1'b0, quotient[16:0]}) : 18'sd32 - $signed({1'b0, quotient[16:0]});
 
@@ -990,8 +987,8 @@ module mtd_solver #(
           divide_bit <= remainder[17];
           divide_phase <= 1'b1;
         end else begin
-          remainder[DEN_BITS:18] <= divide_high[16:0];
-          quotient <= {quotient[22:0], !divide_high[17]};
+          remainder[DEN_BITS:18] <= divide_high;
+          quotient <= {quotient[22:0], !divide_high[DEN_BITS-18]};
           divide_count <= divide_count - 5'd1;
           divide_phase <= 1'b0;
         end

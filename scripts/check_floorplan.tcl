@@ -1,4 +1,3 @@
-# openroad -exit scripts/check_floorplan.tcl, with CHECK_DB and CHECK_SETTINGS set
 source $::env(CHECK_SETTINGS)
 read_db $::env(CHECK_DB)
 

@@ -1,5 +1,6 @@
-# klayout -zz -r scripts/layout_png.py -rd layout_def=DEF -rd lefs="TECH CELLS MACROS" -rd png=PNG
 import pya
+
+# layout_def, lefs and png are given with klayout's -rd option
 
 options = pya.LoadLayoutOptions()
 options.warn_level = 0
@@ -19,7 +20,7 @@ view = pya.LayoutView()
 view.load_layout(layout_def, options, True)
 view.max_hier()
 
-# outlines of cells and macros, supply straps and pins; the rest stays hidden
+# cell and macro outlines, blockages, supply straps and pins
 shown = {
     "OUTLINE": (0x3c4043, 0x3c4043, 1),
     "PLACEMENT_BLK": (0xe06666, 0xe06666, 2),
@@ -31,12 +32,10 @@ shown = {
 layout = view.cellview(0).layout()
 view.clear_layers()
 for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    name = info.name or ""
-    key = name if name in shown else name.replace(".NET", "").replace(".SPNET", "")
-    if key not in shown:
+    name = layout.get_info(index).name
+    if name not in shown:
         continue
-    frame, fill, dither = shown[key]
+    frame, fill, dither = shown[name]
     props = pya.LayerPropertiesNode()
     props.source_layer_index = index
     props.frame_color = frame
@@ -47,10 +46,7 @@ for index in layout.layer_indexes():
 
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
-view.set_config("cell-box-text-transform", "false")
-view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("ghost-cells-visible", "false")
-view.set_config("no-stipple", "false")
 view.zoom_fit()
 view.save_image(png, 2400, 700)
