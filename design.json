@@ -23,24 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 10, "target_ns": 10},
-    {"port": "clk_fabric", "period_ns": 20, "target_ns": 20}
+    {
+      "port": "clk_core",
+      "period_ns": 10,
+      "target_ns": 10
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 20,
+      "target_ns": 20
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_fabric_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mtd_tb",
-    "files": ["tb/mtd_model.sv", "tb/mtd_tb.sv"],
+    "files": [
+      "tb/mtd_model.sv",
+      "tb/mtd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_both",
+      "+test=errors",
+      "+test=pattern",
+      "+test=solver",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mtd_model.sv",
-  "macros": ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["flow/mtd.sdc"]},
-  "goal": {"figure": "bench_gate_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "flow/mtd.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_gate_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

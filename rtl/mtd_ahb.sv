@@ -45,16 +45,18 @@ module mtd_ahb
   logic        req_next;
   logic [9:0]  word_addr;
 
+  // no fabric reset on these two: they follow the core's live levels, so the
+  // first access after a fabric reset is not refused for a stale core alive
   mtd_sync ack_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(ack),
     .q(ack_seen)
   );
 
   mtd_sync alive_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(1'b1),
     .d(core_alive),
     .q(alive_seen)
   );

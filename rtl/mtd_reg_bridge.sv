@@ -37,13 +37,11 @@ module mtd_reg_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
-      refused <= 1'b0;
       core_alive <= 1'b0;
     end else begin
       core_alive <= 1'b1;
       if (acc_valid) begin
         ack <= 1'b1;
-        refused <= acc_refuse;
       end else if (!req_seen) begin
         ack <= 1'b0;
       end
@@ -54,6 +52,13 @@ module mtd_reg_bridge (
   always_ff @(posedge clk) begin
     if (acc_valid && !acc_write) begin
       rdata_hold <= acc_rdata;
+    end
+  end
+
+  // no reset either, so that a refused access hit by a core reset still ends with ERROR
+  always_ff @(posedge clk) begin
+    if (acc_valid) begin
+      refused <= acc_refuse;
     end
   end
 
