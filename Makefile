@@ -93,7 +93,7 @@ check: $(BUILD)/place/mtd.odb
 # continuous integration: the bench, the flow through global placement, the
 # floorplan check on its database and on a bad input, and the early sign-off
 ci:
-	signoff run signoff/mtd.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/mtd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
 	$(MAKE) place_global
 	CHECK_DB=$(BUILD)/place_global/mtd.odb CHECK_SETTINGS=flow/settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl
