@@ -1,0 +1,34 @@
+Mutants
+=======
+
+``signoff run signoff/mtd.toml --only lock,design,bench,mutants`` on commit
+0bdb1d4 passed both bars in 6 min 40 s. Five mutants survived. Each needs a
+better test, or is listed here with the reason that no test at the ports can
+see it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - status
+   * - 5
+     - ``mtd_gate_seq``: bit 8 of ``read_gate_q + 1`` stuck at 1 in the
+       compare with the gate count
+     - open: the runs use gate counts of 64 and 1,024 only; a count with bit
+       8 clear in its range (such as 300) is needed
+   * - 15
+     - ``mtd_operand``: an entry's sample register never reset
+     - no test can see it: an entry is always loaded before a pass reads it
+   * - 16
+     - ``mtd_coef_bank``: read enable stuck at 1
+     - no test can see it: it only adds write-through reads on the pair that
+       the solver writes, which no lane reads
+   * - 99
+     - ``mtd_lane``: the last-pulse flag inverted as the condition of the
+       finished-valid register
+     - open: to be analysed with a flush in the last cycles of a pass
+   * - 108
+     - ``mtd_solver``: target pair register never reset
+     - no test can see it: the target is loaded at every ``START`` before
+       the solver writes
