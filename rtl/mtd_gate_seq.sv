@@ -48,22 +48,8 @@ module mtd_gate_seq #(
   output logic                status_skipped
 );
 
-  function automatic int gcd(input int a, input int b);
-    int x;
-    int y;
-    int r;
-    x = a;
-    y = b;
-    while (y != 0) begin
-      r = x % y;
-      x = y;
-      y = r;
-    end
-    return x;
-  endfunction
-
   localparam int ENTRIES = (16 % LANES == 0) ? 1 : 2;
-  localparam int PASS_WORDS = 12 * 16 / gcd(16, LANES);
+  localparam int PASS_WORDS = 12 * 16 / mtd_pkg::gcd(16, LANES);
 
   logic        processing_q;
   logic        next_cpi_q;

@@ -43,4 +43,19 @@ package mtd_pkg;
     reg_writable = reg_defined(word_addr) && (word_addr != ADDR_ID);
   endfunction
 
+  // greatest common divisor, for the pass and word counts of a lane count
+  function automatic int gcd(input int a, input int b);
+    int x;
+    int y;
+    int r;
+    x = a;
+    y = b;
+    while (y != 0) begin
+      r = x % y;
+      x = y;
+      y = r;
+    end
+    return x;
+  endfunction
+
 endpackage

@@ -17,27 +17,13 @@ module mtd_solver #(
   output logic [63:0]  sw_im
 );
 
-  function automatic int gcd(input int a, input int b);
-    int x;
-    int y;
-    int r;
-    x = a;
-    y = b;
-    while (y != 0) begin
-      r = x % y;
-      x = y;
-      y = r;
-    end
-    return x;
-  endfunction
-
   localparam int PULSES = mtd_pkg::PULSES;
   localparam int BINS = mtd_pkg::BINS;
   localparam int SOLVE_CYCLES = mtd_pkg::SOLVE_CYCLES;
 
   // a weight goes to COPIES words, and the weight loop spends ten cycles on
   // each pulse, enough for the five copies at five lanes
-  localparam int COPIES = LANES / gcd(BINS, LANES);
+  localparam int COPIES = LANES / mtd_pkg::gcd(BINS, LANES);
   localparam int STRIDE_WORD = BINS / LANES;
   localparam int STRIDE_LANE = BINS % LANES;
 

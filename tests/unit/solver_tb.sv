@@ -7,21 +7,7 @@ module solver_tb;
   localparam int RUN = 16384;
   localparam int WORDS = 256;
 
-  function automatic int gcd(input int a, input int b);
-    int x;
-    int y;
-    int r;
-    x = a;
-    y = b;
-    while (y != 0) begin
-      r = x % y;
-      x = y;
-      y = r;
-    end
-    return x;
-  endfunction
-
-  localparam int COPIES = LANES / gcd(BINS, LANES);
+  localparam int COPIES = LANES / mtd_pkg::gcd(BINS, LANES);
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b1;

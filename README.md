@@ -50,6 +50,8 @@ Closed:
   clock-domain handshake.
 - Mutants: the sign-off's mutant check passes its bars, with five survivors
   listed in runs/mutants.rst.
+- Coverage: 99.7% of lines and 99.2% of branches over the eleven runs
+  (sign-off `coverage`, bar 90%), checked in CI.
 - Synthesis, constraints by mode, floorplan, power grid, scan replacement and
   placement, run by `make place`. Setup at placement meets the period.
 
@@ -58,7 +60,6 @@ Open:
 - Scan chain stitching, clock tree, routing, antennas, fill, GDS and the full
   sign-off run (`make signoff` does not exist yet). signoff/pending lists each
   check that cannot pass without them.
-- Coverage is not yet measured against its bar.
 - The read registers of the history banks drift away from the banks' pins in
   placement (runs/place-1.rst); the next run fences them.
 - The pulse-inhibit revision.
@@ -69,7 +70,7 @@ The test command is
 
     make ci
 
-which runs the sign-off's lock, design, bench and mutant checks, synthesis,
+which runs the sign-off's lock, design, bench, coverage and mutant checks, synthesis,
 floorplan, power grid and global placement, the floorplan and scan target
 check on the placed database and on a deliberately bad input, and the early
 sign-off check on the placed database. `.ci/run` calls it. `make` (or
