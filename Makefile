@@ -20,6 +20,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 FLOW := flow/settings.tcl flow/load.tcl flow/mtd.sdc
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
+.PHONY: scan cts route_global route check_scan scan_shift
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -86,14 +87,57 @@ $(BUILD)/place/mtd.odb: $(BUILD)/place/inputs.sha $(BUILD)/place_global/mtd.odb
 
 place: $(BUILD)/place/mtd.odb
 
+# scan chains stitched by location
+$(BUILD)/scan/inputs.sha: $(BUILD)/place/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/scan.tcl $<)
+
+$(BUILD)/scan/mtd.odb: $(BUILD)/scan/inputs.sha $(BUILD)/place/mtd.odb
+	$(call run,scan,$(OPENROAD) flow/scan.tcl)
+
+scan: $(BUILD)/scan/mtd.odb
+
+# clock trees, then setup and hold repair at both corners
+$(BUILD)/cts/inputs.sha: $(BUILD)/scan/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/cts.tcl $<)
+
+$(BUILD)/cts/mtd.odb: $(BUILD)/cts/inputs.sha $(BUILD)/scan/mtd.odb
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
+cts: $(BUILD)/cts/mtd.odb
+
+# global routing and timing on its parasitics
+$(BUILD)/route_global/inputs.sha: $(BUILD)/cts/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/route_global.tcl $<)
+
+$(BUILD)/route_global/mtd.odb: $(BUILD)/route_global/inputs.sha $(BUILD)/cts/mtd.odb
+	$(call run,route_global,$(OPENROAD) flow/route_global.tcl)
+
+route_global: $(BUILD)/route_global/mtd.odb
+
+# fill, detailed routing and timing on extracted parasitics
+$(BUILD)/route/inputs.sha: $(BUILD)/route_global/inputs.sha FORCE
+	$(call stamp,openroad -version,$(FLOW) flow/route.tcl $<)
+
+$(BUILD)/route/mtd.odb: $(BUILD)/route/inputs.sha $(BUILD)/route_global/mtd.odb
+	$(call run,route,$(OPENROAD) flow/route.tcl)
+
+route: $(BUILD)/route/mtd.odb
+
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place/mtd.odb
 	CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
+# floorplan and chain check on the stitched design, and a shift through every chain after the clock tree
+check_scan: $(BUILD)/scan/mtd.odb
+	CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+scan_shift: $(BUILD)/cts/mtd.odb
+	scripts/scan_shift.sh $< $(BUILD)/scan/reports/chains.txt
+
 # continuous integration: the bench, the flow through global placement, the
 # floorplan check on its database and on a bad input, and the early sign-off
 ci:
-	signoff run signoff/mtd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	signoff run signoff/mtd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 	$(MAKE) place_global
 	CHECK_DB=$(BUILD)/place_global/mtd.odb CHECK_SETTINGS=flow/settings.tcl \
 	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -86,3 +86,31 @@ set place_density 0.60
 set timing_driven_placement 0
 set setup_margin 0.0
 set tns_end_percent 100
+
+# scan stitching
+set scan_band_height 40.0
+set scan_out_buffer sg13g2_buf_2
+set scan_sync_first_stage {*.stage1_q_reg}
+
+# clock tree
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+# the SRAM clock pins are grouped in pairs of neighbours, not across the row
+set cts_macro_cluster_size 2
+set cts_macro_cluster_diameter 150
+set cts_buffer_distance 100
+set hold_margin 0.05
+set hold_buffer_percent 20
+
+# global routing
+set clock_min_routing_layer Metal2
+# reserving Metal2 for pin access shortens detailed routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+
+# detailed routing
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set route_end_iteration 64
+set rcx_rules $platform_dir/rcx_patterns.rules

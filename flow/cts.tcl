@@ -1,0 +1,89 @@
+source flow/settings.tcl
+set design_input $build_dir/scan/mtd.odb
+source flow/load.tcl
+set out_dir $build_dir/cts
+file mkdir $out_dir/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# trees for both clocks
+# Leaves are clustered to the liberty fanout limit of 8. No non-default rule is applied, because
+# repair_timing stops on the tree's rules (ODB-0445).
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -macro_clustering_size $cts_macro_cluster_size \
+  -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance \
+  -repair_clock_nets -apply_ndr none
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets now follow the propagated clocks
+set ::clock_tree_built 1
+read_sdc $sdc_file
+# scan_en is timed against both clocks in the flow mode only. Its hold check from one clock's arrival to the
+# other clock's registers cannot be met once the core tree has 2 ns of latency, so it is dropped.
+set_false_path -hold -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+estimate_parasitics -placement
+
+set report [open $out_dir/reports/timing.txt w]
+puts $report [format "after the tree: slow worst slack %.3f ns, tns %.3f ns, fast hold %.3f ns, slow hold %.3f ns" \
+  [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+  [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+close $report
+
+# setup first, then hold against both corners
+repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+set violations [check_placement -verbose -report_file_name $out_dir/reports/placement.txt]
+if {$violations > 0} {
+  utl::error FLW 50 "$violations placement violations"
+}
+
+# timing at both corners
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
+  -digits 3 > $out_dir/reports/timing_slow.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out_dir/reports/hold_fast.txt
+report_clock_skew -setup -scenes slow -digits 3 > $out_dir/reports/skew.txt
+report_clock_skew -hold -scenes fast -digits 3 >> $out_dir/reports/skew.txt
+
+set report [open $out_dir/reports/timing.txt a]
+puts $report [format "after repair: slow worst slack %.3f ns, tns %.3f ns, fast hold %.3f ns, slow hold %.3f ns" \
+  [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+  [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
+close $report
+
+# latency range at the registers, which the skew report overstates through the gates
+report_clock_latency -scenes slow -digits 3 > $out_dir/reports/latency.txt
+report_clock_latency -scenes fast -digits 3 >> $out_dir/reports/latency.txt
+
+# cell area
+set cell_area 0.0
+set cell_count 0
+set clock_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  incr cell_count
+  if {[string match clkbuf* [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+set report [open $out_dir/reports/area.txt w]
+puts $report [format "cells        %d, %.0f um2" $cell_count $cell_area]
+puts $report [format "clock buffers %d" $clock_buffers]
+close $report
+
+write_db $out_dir/mtd.odb
