@@ -221,8 +221,9 @@ Start of processing
 -------------------
 
 The start event of CPI n is the edge at which the writer handles either the
-data word that brings slot 11's length to G, or a header that ends slot 11
-(with any time). At the start event, in this order:
+data word that brings slot 11's length to G, or a header (with any time)
+that ends slot 11 while it holds fewer than G gates. A header after a
+complete slot 11 is no second start event. At the start event, in this order:
 
 1. If processing of an earlier CPI is still active, CPI n is skipped: set
    ``SKIPPED`` and change nothing else.
