@@ -89,7 +89,7 @@ place: $(BUILD)/place/mtd.odb
 
 # scan chains stitched by location
 $(BUILD)/scan/inputs.sha: $(BUILD)/place/inputs.sha FORCE
-	$(call stamp,openroad -version,$(FLOW) flow/scan.tcl $<)
+	$(call stamp,openroad -version,$(FLOW) flow/clock_source.tcl flow/scan.tcl $<)
 
 $(BUILD)/scan/mtd.odb: $(BUILD)/scan/inputs.sha $(BUILD)/place/mtd.odb
 	$(call run,scan,$(OPENROAD) flow/scan.tcl)

@@ -7,33 +7,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# the clock port behind a register, through buffers and clock gates
-proc clock_port {inst} {
-  set iterm [$inst findITerm CLK]
-  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set iterm [$driver findITerm CLK]
-    if {$iterm eq "NULL"} {
-      set iterm [$driver findITerm A]
-    }
-  }
-  return ""
-}
+source flow/clock_source.tcl
 
 # serpentine order: bands across y, alternately west to east and east to west
 proc serpentine {flops band_height} {
@@ -59,7 +33,7 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm SCE] eq "NULL"} {
     continue
   }
-  switch -- [clock_port $inst] {
+  switch -- [clock_source $inst] {
     clk_fabric { lappend fabric_flops $inst }
     clk_core { lappend core_flops $inst }
     default { utl::error FLW 40 "[$inst getName] is clocked by neither clk_core nor clk_fabric" }
