@@ -2,9 +2,10 @@ Mutants
 =======
 
 ``signoff run signoff/mtd.toml --only lock,design,bench,mutants`` on commit
-0bdb1d4 passed both bars in 6 min 40 s. Five mutants survived. Each needs a
-better test, or is listed here with the reason that no test at the ports can
-see it.
+0bdb1d4 passed both bars in 6 min 40 s with five survivors. The errors run
+then gained a CPI of 300 gates, and on commit e198498 (with coverage, 7 min 34 s)
+four survived. Each needs a better test, or is listed here with the reason
+that no test at the ports can see it.
 
 .. list-table::
    :header-rows: 1
@@ -15,8 +16,7 @@ see it.
    * - 5
      - ``mtd_gate_seq``: bit 8 of ``read_gate_q + 1`` stuck at 1 in the
        compare with the gate count
-     - open: the runs use gate counts of 64 and 1,024 only; a count with bit
-       8 clear in its range (such as 300) is needed
+     - caught from e198498 by the 300-gate CPI of the errors run
    * - 15
      - ``mtd_operand``: an entry's sample register never reset
      - no test can see it: an entry is always loaded before a pass reads it

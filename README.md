@@ -55,8 +55,8 @@ Closed:
   operand store, four lanes, magnitude and result stages, coefficient store
   with four banks, coefficient solver, registers, AHB-Lite slave and
   clock-domain handshake.
-- Mutants: the sign-off's mutant check passes its bars, with five survivors
-  listed in runs/mutants.rst.
+- Mutants: the sign-off's mutant check passes its bars, with four survivors
+  listed in runs/mutants.rst (one still needs a better test).
 - Coverage: 99.7% of lines and 99.2% of branches over the eleven runs
   (sign-off `coverage`, bar 90%), checked in CI.
 - Synthesis, constraints by mode, floorplan, power grid, scan replacement and
