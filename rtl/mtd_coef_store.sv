@@ -160,6 +160,8 @@ module mtd_coef_store #(
     !coef_read || (active_q && coef_pair == pair_q));
   pending_not_active: assert property (@(posedge clk)
     !(pending_q && active_q && pair_q == target_q));
+  pattern_settled_while_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    !(pending_q && $past(cmd_start)));
   pending_while_idle: assert property (@(posedge clk)
     !(pending_q && solver_busy));
   single_end: assert property (@(posedge clk)

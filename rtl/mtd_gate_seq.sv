@@ -87,7 +87,22 @@ module mtd_gate_seq #(
     end
   end
 
-  assign times_match = (pattern_times_q == slot_time);
+  // The compare of the 264 time bits is registered. Unregistered, it set the start decision
+  // and missed setup by 0.921 ns after the clock tree (run place-3, pattern_times_q[129] to
+  // loaded_q[10]). The register is exact wherever a pending pattern is checked: START drops the
+  // pending pattern at the edge at which it copies the times, and the slot times change only at
+  // headers of slots 1 to 11, never at the edge before a start event.
+  logic times_equal_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      times_equal_q <= 1'b1;
+    end else begin
+      times_equal_q <= (pattern_times_q == slot_time);
+    end
+  end
+
+  assign times_match = times_equal_q;
 
   // start decision
   logic start_go;
@@ -317,6 +332,8 @@ module mtd_gate_seq #(
 
   assign oldest_needed = (pass_q && !pass_end) ? 11'(lane_gate_q[0]) : next_index_q[14:4];
 
+  slot_times_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    !activate_check || $stable(slot_time));
   read_never_meets_write: assert property (@(posedge clk)
     !(read_issue && (|bank_write)));
   capture_into_empty: assert property (@(posedge clk)
