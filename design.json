@@ -66,7 +66,8 @@
       "+test=solver",
       "+test=ahb",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=inhibit_ignored"
     ]
   },
   "spec": "doc/interface.rst",

@@ -86,6 +86,104 @@ the header leaf. A CPI of complete pulses starts processing at slot 11's last
 data word, not at a header, and the next header can come after the CPI's
 first results have left.
 
+Tests
+-----
+
+The revision is tested by the base testbench with ``eco/inhibit_tb.patch``
+applied, against the reference model that the same patch extends by the three
+flags of *Function*. The ports are compared with the model at every falling
+edge of ``clk_core``, and in every run ``res_flag`` must be 0 in each cycle
+without a result. Most base runs send random bits 31 to 24 in their headers,
+so they also meet inhibited pulses at random. ``eco/inhibit_design.patch`` gives
+the revision's design description the run ``+test=inhibit`` in place of the
+base's ``+test=inhibit_ignored``, because a bench holds at most twelve runs
+and the revision no longer ignores the bit.
+
+The ``inhibit`` run works at 64 gates with samples that depend only on slot
+and gate, so two CPIs of the same samples give the same magnitudes. Slot 0 of
+a CPI that is written while another is processed comes at 80 to 90 cycles a
+word, and the other words faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - checked
+   * - an inhibited CPI before the first pattern, then a clean one
+     - ``NO_PATTERN``, no result and no flag, then 1,024 results with
+       ``res_flag`` = 0
+   * - one inhibited pulse in slot 0, 5 or 11, and two in slots 3 and 8 with
+       words in consecutive cycles
+     - all 1,024 results flagged, gate 0's first included. The magnitudes
+       equal those of a clean CPI with zero samples in the inhibited slots,
+       and at least half of them differ from those of the samples as sent.
+   * - each of these CPIs followed by that clean CPI, each CPI written while
+       the one before it is processed
+     - the clean CPI's results have ``res_flag`` = 0 from gate 0's first,
+       and the CPI in processing keeps its own flag
+   * - a CPI skipped under one of 300 gates, inhibited under a clean one and
+       clean under an inhibited one
+     - ``SKIPPED``, the 4,800 results keep the long CPI's flag, the skipped
+       CPI gives no result, and the clean CPI after it has ``res_flag`` = 0
+   * - a start event d = 0 to ``L`` + 7 edges after the edge at which the
+       previous CPI's processing ended, from a clean to an inhibited CPI and
+       back
+     - each result's flag as below
+   * - slot 11 cut short by the next CPI's time-0 header with the other flag,
+       and by an inhibited thirteenth header
+     - the cut CPI keeps the flag that it had before the header, and the next
+       CPI has its own
+   * - core reset asserted 1.3 ns after the edge that puts a flagged result
+       on the ports
+     - ``res_flag`` is 0 at the next falling edge, and the clean CPI after
+       the reset has ``res_flag`` = 0
+
+The early start event is the last data word of slot 11, placed from the
+model's end of processing. The new CPI has two words in each of slots 0 to 10
+and is written while the previous one is processed. When that processing ends
+at edge E, its last pass started in cycle E - 12, and lane ``l`` puts its
+result on the ports in cycle E + 8 + ``l``. With the start event at edge
+E + d, the result carries the new flag when E + 8 + ``l`` is at least
+E + d + 1, which is for d from 1 to 7 + ``l``. At d = 0 the new CPI is
+skipped. At four lanes the run counts these results of the last pass with the
+new flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - d
+     - 0
+     - 1 to 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - results with the new flag
+     - 0
+     - 4
+     - 3
+     - 2
+     - 1
+     - 0
+
+The base bench keeps the run ``+test=inhibit_ignored``. It sends three CPIs
+of the same samples, with bit 31 set in no header, in slots 0, 5 and 11, and
+in every header, with random reserved bits. Every result has ``res_flag`` = 0,
+and the magnitudes of the three CPIs are equal.
+
+Mutants of the patched RTL are run on the patched bench. With the base's
+settings the draw misses the changed lines and gives the base's figures, 28
+of 30 caught and 18 of 20 in control logic, with the four survivors of the
+base. Draws held to ``mtd_writer``, ``mtd_gate_seq``, ``mtd_result`` and
+``mtd``, with every other module under ``[[mutants.keep]]``, reached five
+mutants of the change in the default draw and seeds 2 and 3. Four were
+caught: ``u_gate_seq.degraded_q`` inverted, ``u_result.res_flag`` stuck at 0,
+``load & flag`` stuck at 1, and the OR of ``cpi_inhibit_q`` with bit 31
+inverted. ``u_gate_seq.degraded_q`` without its reset survived. No test at
+the ports can see it, because the processing flag is loaded at every start of
+processing, before the CPI's first result, and ``res_flag`` is 0 without a
+result.
+
 Netlist change
 --------------
 

@@ -88,71 +88,350 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
 diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 --- a/tb/mtd_tb.sv
 +++ b/tb/mtd_tb.sv
-@@ -1669,6 +1669,60 @@
+@@ -256,6 +256,10 @@
+     if (model.core_defined && res_valid === 1'b1)
+       results.push_back('{int'(res_gate), int'(res_bin), res_flag, res_mag});
+ 
++  always @(negedge clk_core)
++    if (model.core_defined && res_valid !== 1'b1 && res_flag !== 1'b0)
++      bench_error("res_flag set without a result");
++
+   // sample source
+ 
+   typedef enum int {
+@@ -426,19 +430,24 @@
+     end
+   endtask
+ 
+-  // one pulse whose header carries bit 31 when marked, and random reserved bits
+-  task automatic send_marked_pulse(int slot, logic [23:0] time_value, bit marked, int count, int low, int high);
++  // one pulse whose header carries bit 31 when marked, with random reserved
++  // bits, and zero samples when zeroed
++  task automatic send_marked_pulse(int slot, logic [23:0] time_value, bit marked, bit zeroed, int count,
++                                   int low, int high);
+     word_at(stream_at, 1, {marked, 7'($urandom), time_value});
+     scene_time = real'(time_value);
+     stream_at += pick(low, high);
+-    send_data(slot, 0, count, low, high);
++    for (int g = 0; g < count; g++) begin
++      word_at(stream_at, 0, zeroed ? 32'd0 : sample_word(slot, g));
++      stream_at += pick(low, high);
++    end
+   endtask
+ 
+-  task automatic send_cpi_marked(times_t times, int gates, logic [11:0] marked,
++  task automatic send_cpi_marked(times_t times, int gates, logic [11:0] marked, logic [11:0] zeroed,
+                                  int first_low, int first_high, int rest_low, int rest_high);
+     cpi_number++;
+     for (int p = 0; p < PULSES; p++)
+-      send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], marked[p], gates,
++      send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], marked[p], zeroed[p], gates,
+                         (p == 0) ? first_low : rest_low, (p == 0) ? first_high : rest_high);
+   endtask
+ 
+@@ -1709,51 +1718,263 @@
      expect_read(A_STATUS, 32'h0000_0001, STICKY_MASK, "time-0 header copies GATES as it stood");
    endtask
  
-+  // inhibit revision: one inhibited pulse in slot 0, 5 or 11, or none
+-  // Bit 31 of the header, set in no slot, in three slots and in all, changes
+-  // neither a magnitude nor res_flag.
+-  task automatic test_inhibit_ignored();
++  // results recorded since the queue was emptied, cut into CPIs at each gate 0 bin 0
++  int cpi_first [$];
++  int cpi_count [$];
 +  int flagged_results = 0;
 +  int plain_results = 0;
-+  logic first_result_flag;
 +
-+  always @(negedge clk_core)
-+    if (res_valid === 1'b1) begin
-+      if (res_flag === 1'b1)
++  function automatic void split_cpis();
++    cpi_first.delete();
++    cpi_count.delete();
++    foreach (results[i]) begin
++      if (results[i].gate == 0 && results[i].bin == 0) begin
++        cpi_first.push_back(i);
++        cpi_count.push_back(0);
++      end
++      if (cpi_count.size() > 0)
++        cpi_count[cpi_count.size() - 1]++;
++    end
++  endfunction
++
++  // every result of recorded CPI n carries the flag, and there are 16 G of them
++  function automatic void expect_cpi(int n, logic flag, int gates, string what);
++    int wrong = 0;
++    if (n >= cpi_first.size()) begin
++      bench_error($sformatf("%s: no results", what));
++      return;
++    end
++    if (cpi_count[n] != 16 * gates)
++      bench_error($sformatf("%s: %0d results, %0d expected", what, cpi_count[n], 16 * gates));
++    if (results[cpi_first[n]].flag !== flag)
++      bench_error($sformatf("%s: gate 0's first result has res_flag %b", what, results[cpi_first[n]].flag));
++    for (int i = cpi_first[n]; i < cpi_first[n] + cpi_count[n]; i++) begin
++      if (results[i].flag !== flag)
++        wrong++;
++      if (results[i].flag === 1'b1)
 +        flagged_results++;
 +      else
 +        plain_results++;
-+      if (res_gate == 10'd0 && res_bin == 4'd0)
-+        first_result_flag = res_flag;
 +    end
++    if (wrong != 0)
++      bench_error($sformatf("%s: %0d of %0d results without res_flag %b", what, wrong, cpi_count[n], flag));
++  endfunction
 +
-+  task automatic send_cpi_inhibited(times_t times, int gates, int inhibited);
-+    cpi_number++;
-+    for (int p = 0; p < PULSES; p++) begin
-+      logic [23:0] time_value = (p == 0) ? 24'd0 : times[p];
-+      word_at(stream_at, 1, {p == inhibited, 7'd0, time_value});
-+      scene_time = real'(time_value);
-+      stream_at += (p == 0) ? pick(80, 90) : pick(3, 8);
-+      send_data(p, 0, gates, (p == 0) ? 80 : 3, (p == 0) ? 90 : 8);
-+    end
-+  endtask
++  // magnitudes of recorded CPIs n and m that differ
++  function automatic int differences(int n, int m);
++    int count = 0;
++    for (int i = 0; i < cpi_count[n] && i < cpi_count[m]; i++)
++      if (results[cpi_first[n] + i].mag !== results[cpi_first[m] + i].mag)
++        count++;
++    return count;
++  endfunction
 +
 +  task automatic test_inhibit();
-+    times_t times = stagger(3200, 3000, 3400, 3300);
-+    int inhibited [5] = '{0, -1, 5, 11, -1};
-+    input_noise = 0;
-+    scene = SCENE_SMALL;
-+    power_on();
-+    configure(64, 4, 32'h0123_4567);
-+    start_solve(times, 32'h0123_4567);
-+    wait_solver();
-+    foreach (inhibited[n]) begin
-+      bit flagged = inhibited[n] >= 0;
-+      stream_sync(10);
-+      flagged_results = 0;
-+      plain_results = 0;
-+      first_result_flag = 1'bx;
-+      send_cpi_inhibited(times, 64, inhibited[n]);
+     times_t times = stagger(3200, 3000, 3400, 3300);
+     logic [31:0] step = 32'h0123_4567;
+-    logic [11:0] marks [3] = '{12'h000, 12'h821, 12'hFFF};
+-    logic [15:0] reference [$];
+-    int nonzero = 0;
+-    int flagged_total = 0;
+-    int changed_total = 0;
++    logic [11:0] inhibited [4] = '{12'h001, 12'h020, 12'h800, 12'h108};
++    int last_pass_first = ((16 * 64 - 1) / LANES) * LANES;
++    string moved_counts = "";
+     input_noise = 0;
+     scene = SCENE_FIXED;
+     power_on();
+     configure(64, 8, step);
++
++    // an inhibited CPI before the first pattern gives no results, then a clean one
++    stream_sync(4);
++    send_cpi_marked(times, 64, 12'h001, '0, 3, 6, 3, 6);
++    samples_quiet();
++    wait_core(100);
++    expect_status(32'h0000_0020, "inhibited CPI without a pattern");
++    if (results.size() != 0)
++      bench_error("results from a CPI without a pattern");
++    clear_status();
+     start_solve(times, step);
+     wait_solver();
+-    foreach (marks[n]) begin
+-      int flagged = 0;
+-      int changed = 0;
+-      stream_sync(10);
++
++    // One inhibited pulse in slot 0, 5 or 11, then two in one CPI, after a
++    // clean CPI. Each inhibited CPI is followed by a clean one that carries
++    // zero samples in the inhibited slots, so their magnitudes are equal.
++    // Every CPI is written while the one before it is processed.
++    results.delete();
++    stream_sync(4);
++    send_cpi_marked(times, 64, '0, '0, 80, 90, 3, 8);
++    foreach (inhibited[m]) begin
++      int rest_high = (m == 3) ? 1 : 8;
++      int rest_low = (m == 3) ? 1 : 3;
++      send_cpi_marked(times, 64, inhibited[m], '0, 80, 90, rest_low, rest_high);
++      send_cpi_marked(times, 64, '0, inhibited[m], 80, 90, rest_low, rest_high);
++    end
++    samples_quiet();
++    wait_processing_done();
++    expect_status(32'h0004_0040, "back-to-back CPIs, pattern kept");
++    clear_status();
++    split_cpis();
++    expect_cpi(0, 1'b0, 64, "clean CPI after one without a pattern");
++    foreach (inhibited[m]) begin
++      int changed;
++      string what = $sformatf("slots 0x%03h inhibited", inhibited[m]);
++      expect_cpi(2 * m + 1, 1'b1, 64, what);
++      expect_cpi(2 * m + 2, 1'b0, 64, {what, ", clean CPI after it"});
++      if (cpi_first.size() > 2 * m + 2) begin
++        changed = differences(2 * m + 1, 2 * m + 2);
++        if (changed != 0)
++          bench_error($sformatf("%s: %0d magnitudes differ from those of zero samples in the slots", what, changed));
++        changed = differences(2 * m + 1, 0);
++        if (changed < 16 * 64 / 2)
++          bench_error($sformatf("%s: only %0d magnitudes differ from those of the samples as sent", what, changed));
++      end
++    end
++
++    // a CPI skipped under one of 300 gates loads no processing flag
++    for (int n = 0; n < 2; n++) begin
++      logic [11:0] long_marked = (n == 1) ? 12'h010 : 12'h000;
++      logic [11:0] skipped_marked = (n == 1) ? 12'h000 : 12'h001;
+       results.delete();
+-      send_cpi_marked(times, 64, marks[n], 3, 6, 3, 6);
++      write_ok(A_GATES, 32'd300);
++      stream_sync(4);
++      fork
++        begin
++          send_cpi_marked(times, 300, long_marked, '0, 2, 3, 2, 3);
++          send_cpi_marked(times, 64, skipped_marked, '0, 80, 88, 2, 3);
++          samples_quiet();
++        end
++        begin
++          while (model.slot < 2 || model.cpi_gates != 300)
++            @(negedge clk_core);
++          write_ok(A_GATES, 32'd64);
++        end
++      join
++      wait_processing_done();
++      expect_status(32'h0004_0240, "CPI skipped under one of 300 gates");
++      clear_status();
++      stream_sync(4);
++      send_cpi_marked(times, 64, '0, '0, 3, 6, 3, 6);
+       samples_quiet();
+       wait_processing_done();
+-      if (results.size() != 16 * 64)
+-        bench_error($sformatf("CPI %0d gave %0d results", n, results.size()));
+-      foreach (results[i]) begin
+-        if (results[i].flag !== 1'b0)
+-          flagged++;
+-        if (n == 0) begin
+-          reference.push_back(results[i].mag);
+-          nonzero += int'(results[i].mag != 0);
+-        end else if (i < reference.size() && results[i].mag !== reference[i])
+-          changed++;
+-      end
+-      if (flagged != 0 || changed != 0)
+-        bench_error($sformatf("headers marked 0x%03h: %0d results flagged, %0d magnitudes changed", marks[n], flagged, changed));
+-      flagged_total += flagged;
+-      changed_total += changed;
+-    end
+-    if (nonzero < 16 * 64 / 2)
+-      bench_error($sformatf("only %0d of the reference magnitudes are not zero", nonzero));
+-    $display("inhibit_ignored: three CPIs of the same samples, %0d reference magnitudes not zero, %0d results flagged, %0d magnitudes changed",
+-             nonzero, flagged_total, changed_total);
+-    expect_status(32'h0004_0040, "pattern kept, no other status bit");
++      split_cpis();
++      if (cpi_first.size() != 2)
++        bench_error($sformatf("%0d CPIs of results around a skipped one", cpi_first.size()));
++      expect_cpi(0, n == 1, 300, $sformatf("CPI of 300 gates, inhibit %b, over a skipped one", n == 1));
++      expect_cpi(1, 1'b0, 64, "clean CPI after the skipped one");
++    end
++
++    // The start event comes d edges after the edge at which the previous
++    // CPI's processing ended. Its short pulses let it come that early. From
++    // d = 1 on, each result of the last pass that leaves in cycle
++    // start + 1 or later carries the new CPI's flag, which is lane l's for
++    // d up to 7 + l; at d = 0 the new CPI is skipped.
++    clear_status();
++    for (int d = 0; d <= LANES + 7; d++)
++      for (int order = 0; order < 2; order++) begin
++        bit old_flag = (order == 1);
++        bit new_flag = (order == 0);
++        longint first_start;
++        longint target;
++        int wrong = 0;
++        int moved = 0;
++        results.delete();
++        stream_sync(4);
++        send_cpi_marked(times, 64, old_flag ? 12'h040 : 12'h000, '0, 3, 6, 3, 6);
++        samples_quiet();
++        wait_core(2);
++        first_start = model.start_edge;
++        stream_sync(4);
++        cpi_number++;
++        for (int p = 0; p < PULSES; p++)
++          send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], new_flag && p == 2, 0,
++                            (p == 11) ? 63 : 2, (p == 0) ? 80 : 2, (p == 0) ? 80 : 4);
++        samples_quiet();
++        while (model.proc_end <= first_start)
++          @(negedge clk_core);
++        target = model.proc_end + d;
++        word_at(target - 1, 0, sample_word(11, 63));
++        samples_quiet();
++        wait_core(2);
++        if (model.start_edge != ((d == 0) ? first_start : target))
++          bench_error($sformatf("start event planned for edge %0d came at %0d", target, model.start_edge));
++        wait_processing_done();
++        expect_status((d == 0) ? 32'h0004_0244 : 32'h0004_0044, "start event after the end of processing");
++        clear_status();
++        split_cpis();
++        if (cpi_first.size() != ((d == 0) ? 1 : 2) || cpi_count[0] != 16 * 64)
++          bench_error($sformatf("start %0d edges after the end: %0d CPIs of results", d, cpi_first.size()));
++        else begin
++          for (int i = 0; i < cpi_count[0]; i++) begin
++            bit expected = (i >= last_pass_first && d >= 1 && d <= 7 + (i - last_pass_first)) ? new_flag : old_flag;
++            if (results[i].flag !== expected)
++              wrong++;
++            if (i >= last_pass_first && results[i].flag === new_flag)
++              moved++;
++          end
++          if (wrong != 0)
++            bench_error($sformatf("start %0d edges after the end, flag %b to %b: %0d results with the wrong flag",
++                                  d, old_flag, new_flag, wrong));
++          if (d > 0)
++            expect_cpi(1, new_flag, 64, $sformatf("CPI started %0d edges after the end", d));
++        end
++        if (order == 0)
++          moved_counts = {moved_counts, $sformatf(" %0d", moved)};
++      end
++    $display("inhibit: results of the last pass with the next CPI's flag, start 0 to %0d edges after the end:%s",
++             LANES + 7, moved_counts);
++
++    // slot 11 cut short by the next time-0 header, or by a thirteenth header
++    for (int n = 0; n < 3; n++) begin
++      results.delete();
++      stream_sync(4);
++      cpi_number++;
++      for (int p = 0; p < PULSES; p++)
++        send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], n == 1 && p == 11, 0, (p == 11) ? 40 : 64, 3, 6);
++      if (n < 2)
++        send_cpi_marked(times, 64, (n == 0) ? 12'h001 : 12'h000, '0, 80, 90, 3, 6);
++      else begin
++        send_marked_pulse(12, 24'd77777, 1, 0, 5, 80, 80);
++        samples_quiet();
++        wait_processing_done();
++        stream_sync(4);
++        send_cpi_marked(times, 64, '0, '0, 3, 6, 3, 6);
++      end
 +      samples_quiet();
 +      wait_processing_done();
-+      if (flagged_results + plain_results != 16 * 64)
-+        bench_error($sformatf("CPI %0d gave %0d results", n, flagged_results + plain_results));
-+      if (flagged ? plain_results != 0 : flagged_results != 0)
-+        bench_error($sformatf("CPI %0d, inhibited slot %0d: %0d results flagged, %0d not",
-+                              n, inhibited[n], flagged_results, plain_results));
-+      if (first_result_flag !== flagged)
-+        bench_error($sformatf("CPI %0d: gate 0's first result has flag %b", n, first_result_flag));
++      expect_status((n < 2) ? 32'h0004_0044 : 32'h0004_004E, "slot 11 cut short");
++      clear_status();
++      split_cpis();
++      expect_cpi(0, n == 1, 64, (n == 2) ? "CPI ended by an inhibited thirteenth header" : "CPI ended by the next header");
++      expect_cpi(1, n == 0, 64, "CPI after the cut one");
 +    end
-+  endtask
 +
++    // core reset just after the edge that put a flagged result on the ports
++    results.delete();
++    stream_sync(4);
++    send_cpi_marked(times, 64, 12'h002, '0, 3, 6, 3, 6);
++    samples_quiet();
++    do
++      @(negedge clk_core);
++    while (!(res_valid === 1'b1 && res_flag === 1'b1 && res_gate == 10'd20 && res_bin == 4'd0));
++    @(posedge clk_core);
++    #(1.3);
++    fork
++      pulse_core_reset(RESET_NS);
++      begin
++        @(negedge clk_core);
++        if (res_flag !== 1'b0)
++          bench_error("res_flag not cleared by the core reset");
++      end
++    join
++    wait_core(300);
++    expect_status(32'h0000_0000, "after the core reset");
++    configure(64, 8, step);
++    start_solve(times, step);
++    wait_solver();
++    results.delete();
++    stream_sync(4);
++    send_cpi_marked(times, 64, '0, '0, 3, 6, 3, 6);
++    samples_quiet();
++    wait_processing_done();
++    split_cpis();
++    expect_cpi(0, 1'b0, 64, "clean CPI after the core reset");
++    $display("inhibit: %0d results judged with res_flag 1 and %0d with 0", flagged_results, plain_results);
+   endtask
+ 
    task automatic test_random();
-     int cycles = 150000;
-     input_noise = 1;
-@@ -1751,6 +1805,7 @@
+@@ -1838,7 +2059,7 @@
        "solver": test_solver();
        "ahb": test_ahb();
        "random": test_random();
+-      "inhibit_ignored": test_inhibit_ignored();
 +      "inhibit": test_inhibit();
        default: bench_error($sformatf("unknown test %s", test_name));
      endcase
