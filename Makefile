@@ -17,7 +17,7 @@ export NETLIST := $(BUILD)/synth/mtd.v
 export SDC := flow/mtd.sdc
 
 OPENROAD := openroad -no_init -no_splash -exit
-FLOW := flow/settings.tcl flow/load.tcl flow/mtd.sdc
+FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/repair.tcl flow/reports.tcl flow/mtd.sdc
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
@@ -44,8 +44,11 @@ define run
 endef
 
 # synthesis
+# only the parts of design.json that synthesis reads, so that a new bench run leaves the layout alone
+SYNTH_KEYS := python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps({k: d[k] for k in ("top", "files", "inc", "macros")}))'
+
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,yosys -V,design.json flow/synth.tcl $(sort $(wildcard rtl/*.sv)))
+	$(call stamp,yosys -V; $(SYNTH_KEYS),flow/synth.tcl $(sort $(wildcard rtl/*.sv)))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	$(call run,synth,yosys -c flow/synth.tcl)
@@ -72,7 +75,7 @@ pdn: $(BUILD)/pdn/mtd.odb
 
 # global placement
 $(BUILD)/place_global/inputs.sha: $(BUILD)/pdn/inputs.sha FORCE
-	$(call stamp,openroad -version,$(FLOW) flow/place_global.tcl $<)
+	$(call stamp,openroad -version,$(FLOW) flow/regions.tcl flow/place_global.tcl $<)
 
 $(BUILD)/place_global/mtd.odb: $(BUILD)/place_global/inputs.sha $(BUILD)/pdn/mtd.odb
 	$(call run,place_global,$(OPENROAD) flow/place_global.tcl)

@@ -236,6 +236,12 @@ needs 5,376,092 um2. At the width of 4,220.16 um (8,792 sites) this is
 1,273.9 um, which rounds to 337 rows of 3.78 um (1,273.86 um), so the core is
 5.3759 mm2 at 3.31:1. The width is set
 by the macro rows, so the strip is a little squarer than the plan's 3.5:1.
+A 3.5:1 core of the same area would be about 4,338 x 1,239 um. The 118 um of
+extra width could only widen the gaps between banks, which carry no logic,
+while the hold decision, the write data and the 384-bit read bus, which all run
+along the long axis from the centre to the end banks, would grow by 59 um each
+way, and the spine would lose 35 um of height. The rows therefore set the
+width, and the outline stays at 3.31:1.
 The die adds the pin margins of 4.80 um east and west and 3.78 um north and
 south, 4,229.76 x 1,281.42 um (5.420 mm2). The spine between the macro rows is
 600.94 um.
@@ -265,6 +271,34 @@ lanes, the magnitude unit and the operand store sit at the centre of the spine
 between the two coefficient pairs. The read registers sit along each bank's
 pin edge. The solver takes the west half of the spine, and the registers, the
 handshake and the AHB slave its west end, beside their pins.
+
+Placement
+---------
+
+The placement follows the data flow. Each history bank has a region along its
+pin edge, 30.24 um deep (eight rows) and as wide as the bank, which holds its
+read registers, its zero flag and read clock gate, the gates that drive only
+that bank's pins, and the zero fill after the registers. A read register
+starts at the x of the SRAM pin that it captures. The region stays in the
+database for every later stage, so legalization, the clock tree and each
+repair keep these cells at the pins and other cells out.
+
+Every net that reaches three or more banks, which covers the address, the
+write data, the read decision and the read capture enable, is driven along
+each half row by a string of buffers, one in each bank's region, from the
+centre outward. No driver therefore sees more than about 1 mm of wire, and
+the bank's own copy of the hold decision is at its pins.
+
+The other units are placed by area. The netlist is flat, so each gate joins
+the unit of the nearest register that it feeds, and the units start in their
+areas: the operand store, the lanes, the gate sequencer and the coefficient
+store between the coefficient pairs, the writer in the north pocket at the
+pair gap, the magnitude unit and the result stage in the south pocket, the
+solver on the west half of the spine and the registers, the handshake and the
+AHB slave at its west end. Global placement is then timing driven, with a
+target density of the cell area over the free rows (22%) plus 0.15. The
+placer's own regions were tried for the units and diverged (GPL-0307) or
+stopped in repair (RSZ-2008), so the units only start in their areas.
 
 Power grid
 ----------

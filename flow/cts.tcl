@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set design_input $build_dir/scan/mtd.odb
 source flow/load.tcl
+source flow/repair.tcl
 set out_dir $build_dir/cts
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
@@ -35,6 +36,7 @@ close $report
 
 # setup first, then hold against both corners
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+set rebuffer_strings [remove_rebuffer_strings -setup_margin $setup_margin -repair_tns $tns_end_percent]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 optimize_mirroring
@@ -80,6 +82,7 @@ foreach inst [$block getInsts] {
 set report [open $out_dir/reports/area.txt w]
 puts $report [format "cells        %d, %.0f um2" $cell_count $cell_area]
 puts $report [format "clock buffers %d" $clock_buffers]
+puts $report "rebuffer cells taken out of strings: $rebuffer_strings"
 close $report
 
 write_db $out_dir/mtd.odb

@@ -32,5 +32,9 @@ if {[regexp {STA-[0-9]+\][^\n]*(not found|no valid objects)} $sdc_messages unmat
   utl::error FLW 1 "$sdc_file names an object that does not exist: $unmatched"
 }
 
+# The flow repairs to a slew well under the Liberty limit of 2.5 ns, so that long nets are
+# fixed at placement and not left at the limit after routing. Sign-off keeps the Liberty limit.
+set_max_transition $flow_max_transition [current_design]
+
 source $rc_script
 set_dont_use $dont_use

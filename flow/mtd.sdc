@@ -115,6 +115,10 @@ if {$mode eq "flow"} {
     # clock's registers it would ask for the whole core tree latency.
     set_false_path -hold -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
     set_false_path -hold -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+    # The tester sets scan_en once per shift cycle of 40 ns, four functional periods,
+    # so its setup is checked over four cycles and its hold at the usual edge.
+    set_multicycle_path -setup 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # resets

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set design_input $build_dir/place_global/mtd.odb
 source flow/load.tcl
+source flow/repair.tcl
+source flow/reports.tcl
 set out_dir $build_dir/place
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
@@ -16,9 +18,12 @@ estimate_parasitics -placement
 
 # setup with both corners loaded, hold after the clock tree
 repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+set rebuffer_strings [remove_rebuffer_strings -setup_margin $setup_margin -repair_tns $tns_end_percent]
 detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
+
+report_sram_read_loads $out_dir/reports/sram_loads.txt
 
 set violations [check_placement -verbose -report_file_name $out_dir/reports/placement.txt]
 if {$violations > 0} {
@@ -35,6 +40,7 @@ puts $report [format "slow worst slack %.3f ns, tns %.3f ns" \
   [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow]]
 puts $report [format "fast worst hold slack %.3f ns (before the clock tree)" \
   [sta::worst_slack -min -scene fast]]
+puts $report "rebuffer cells taken out of strings: $rebuffer_strings"
 close $report
 report_worst_slack -max >> $out_dir/reports/timing.txt
 report_tns >> $out_dir/reports/timing.txt

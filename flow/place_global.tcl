@@ -32,13 +32,64 @@ if {$setup_faults > 0} {
 # ports buffered, so that no port drives or loads logic directly
 buffer_ports
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
-if {$timing_driven_placement} {
-  global_placement -density $place_density -timing_driven
-} else {
-  global_placement -density $place_density
+source flow/regions.tcl
+
+# density from the free rows
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
 }
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+}
+set place_density [format %.2f [expr {$cell_area / $row_area + $place_density_margin}]]
+puts [format "cells %.0f um2 over free rows %.0f um2: target density %s" $cell_area $row_area $place_density]
+
+# only the bank bands stay regions, for the legaliser and every later stage
+foreach region [$block getRegions] {
+  if {![string match bank* [$region getName]]} {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+}
+set bank_regions {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  lappend bank_regions [list [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+global_placement -skip_initial_place -density $place_density -timing_driven \
+  -timing_driven_net_reweight_overflow {25 15} -keep_resize_below_overflow 0
 estimate_parasitics -placement
+
+foreach entry $bank_regions {
+  lassign $entry name box members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+    $inst setPlacementStatus PLACED
+  }
+}
 
 report_design_area
 set report [open $out_dir/reports/timing.txt w]

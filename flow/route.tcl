@@ -32,8 +32,12 @@ while {[check_antennas] && $round < $antenna_route_rounds} {
 check_antennas -report_file $out_dir/reports/antennas.txt
 write_db $out_dir/mtd.odb
 
-# timing on extracted parasitics
-extract_parasitics -ext_model_file $rcx_rules
+# timing on extracted parasitics, as sign-off extracts them at each corner
+source flow/parasitics.tcl
+source flow/reports.tcl
+read_corner_spefs [extract_corner_spefs $out_dir]
+report_sram_read_loads $out_dir/reports/sram_loads.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/drv.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
   -digits 3 > $out_dir/reports/timing_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out_dir/reports/hold_fast.txt

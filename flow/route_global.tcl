@@ -2,15 +2,11 @@ source flow/settings.tcl
 set design_input $build_dir/cts/mtd.odb
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/repair.tcl
+source flow/reports.tcl
 set out_dir $build_dir/route_global
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
-
-proc timing_line {label} {
-  return [format "%s: slow worst slack %.3f ns, tns %.3f ns, fast hold %.3f ns, slow hold %.3f ns" $label \
-    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
-    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
-}
 
 # layers and capacity
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
@@ -35,6 +31,9 @@ if {$overflow != 0} {
   utl::error FLW 60 [expr {$overflow < 0 ? "no overflow total in the router's report" : "$overflow overflow left after global routing"}]
 }
 
+# the port budgets follow the mean clock arrival on the routes' parasitics
+estimate_parasitics -global_routing
+read_sdc $sdc_file
 estimate_parasitics -global_routing
 set timing_report [open $out_dir/reports/timing.txt w]
 puts $timing_report [timing_line "global route"]
@@ -50,7 +49,9 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 estimate_parasitics -global_routing
 puts $timing_report [timing_line "after slew repair"]
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent
+set rebuffer_strings [remove_rebuffer_strings -setup_margin $route_setup_margin -repair_tns $tns_end_percent]
+puts $timing_report "rebuffer cells taken out of strings: $rebuffer_strings"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_timing.rpt
@@ -71,5 +72,6 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out_dir/reports/hold_fast.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 > $out_dir/reports/hold_slow.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/drv.txt
+report_sram_read_loads $out_dir/reports/sram_loads.txt
 
 write_db $out_dir/mtd.odb

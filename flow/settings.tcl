@@ -11,7 +11,7 @@ set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set history_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set coef_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_lefs [list $sram_dir/lef/$history_master.lef $sram_dir/lef/$coef_master.lef]
-set rc_script $platform_dir/setRC.tcl
+set rc_script flow/rc.tcl
 set site CoreSite
 
 # the SRAM fast view is characterized at -55 C, the cells at -40 C
@@ -30,6 +30,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # run
 set threads 8
 set flow_mode flow
+set flow_max_transition 1.5
 
 # floorplan
 # outline fixed at RTL freeze: placed cell area and macro area over the core at 52 % utilization
@@ -82,10 +83,21 @@ set macro_strap_pitch 20.00
 set macro_strap_offset 4.00
 
 # placement
-set place_density 0.60
-set timing_driven_placement 0
-set setup_margin 0.0
+# the target density follows the free rows: cells over free area, plus a margin for repair
+set place_density_margin 0.15
+# margins before routing: the estimate's optimism against sign-off's extraction (run correlation-1)
+set setup_margin 0.25
 set tns_end_percent 100
+
+# regions by data flow
+set bank_band_height 30.24
+set region_gap 7.56
+set pocket_half_width 400.0
+set gap_mouth_depth 151.2
+set port_window_half_width 80.0
+set control_width 300.0
+set row_buffer sg13g2_buf_4
+set row_buffer_output X
 
 # scan stitching
 set scan_band_height 40.0
@@ -101,7 +113,7 @@ set cts_cluster_diameter 60
 set cts_macro_cluster_size 2
 set cts_macro_cluster_diameter 150
 set cts_buffer_distance 100
-set hold_margin 0.05
+set hold_margin 0.15
 set hold_buffer_percent 20
 
 # global routing
@@ -111,7 +123,8 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set route_slew_margin 10
 set route_cap_margin 10
-set route_hold_margin 0.1
+set route_setup_margin 0.20
+set route_hold_margin 0.10
 set antenna_iterations 5
 set antenna_ratio_margin 30
 
@@ -120,6 +133,9 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set route_end_iteration 64
 set antenna_route_rounds 2
 set rcx_rules $platform_dir/rcx_patterns.rules
+# sign-off's via resistances, and its spread of the nominal rules' capacitance
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set rc_corner_scale {slow 1.12 fast 0.88}
 
 # timing ECO on the routed database
 set eco_hold_margin 0.08

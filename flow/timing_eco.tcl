@@ -3,21 +3,20 @@ source flow/settings.tcl
 set design_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/route/mtd.odb"}]
 set ::clock_tree_built 1
 source flow/load.tcl
+source flow/repair.tcl
+source flow/reports.tcl
 set out_dir [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_dir/timing_eco"}]
 file mkdir $out_dir/reports
 set block [ord::get_db_block]
 
-proc timing_line {label} {
-  return [format "%s: slow worst slack %.3f ns, tns %.3f ns, fast hold %.3f ns, slow hold %.3f ns" $label \
-    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
-    [sta::worst_slack -min -scene fast] [sta::worst_slack -min -scene slow]]
-}
-
 # timing on the routed base, with the parasitics that sign-off extracted for each corner
+source flow/parasitics.tcl
 set spef_dir $::env(SPEF_DIR)
+set spefs {}
 foreach corner $corners {
-  read_spef -corner $corner [glob $spef_dir/${corner}_*.spef]
+  dict set spefs $corner [glob $spef_dir/${corner}_*.spef]
 }
+read_corner_spefs $spefs
 set timing_report [open $out_dir/reports/timing.txt w]
 puts $timing_report [timing_line "routed"]
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out_dir/reports/hold_fast_before.txt
@@ -138,8 +137,8 @@ if {$violations > 0} {
 }
 write_db $out_dir/mtd.odb
 
-# timing on the repaired routes
-extract_parasitics -ext_model_file $rcx_rules
+# timing on the repaired routes, extracted as sign-off does
+read_corner_spefs [extract_corner_spefs $out_dir]
 puts $timing_report [timing_line "after the ECO"]
 close $timing_report
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} \
@@ -147,3 +146,4 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew ca
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 3 > $out_dir/reports/hold_fast.txt
 report_checks -path_delay min -scenes slow -group_path_count 10 -digits 3 > $out_dir/reports/hold_slow.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/drv.txt
+report_sram_read_loads $out_dir/reports/sram_loads.txt

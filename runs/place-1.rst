@@ -34,5 +34,5 @@ to operand-store path, which has a whole period. The hold misses at the fast
 corner (-0.241 ns) are the SRAM inputs' hold time against ideal clocks and
 are repaired after the clock tree, with both corners loaded.
 
-The layout picture is runs/place.png, and the report excerpt
+The layout picture is runs/place-1.png, and the report excerpt
 runs/place_timing.txt.
