@@ -69,7 +69,7 @@ diff -ruN a/rtl/mtd_gate_seq.sv b/rtl/mtd_gate_seq.sv
    output logic                status_overrun,
    output logic                status_no_pattern,
    output logic                status_skipped
-@@ -99,6 +101,7 @@
+@@ -114,6 +116,7 @@
  
    // start leaf
    logic        start_clk;
@@ -77,7 +77,7 @@ diff -ruN a/rtl/mtd_gate_seq.sv b/rtl/mtd_gate_seq.sv
    logic [10:0] gates_q;
    logic [10:0] length_q [12];
  
-@@ -111,11 +114,13 @@
+@@ -126,11 +129,13 @@
  
    always_ff @(posedge start_clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -91,7 +91,7 @@ diff -ruN a/rtl/mtd_gate_seq.sv b/rtl/mtd_gate_seq.sv
        gates_q <= cpi_gates;
        for (int slot = 0; slot < 11; slot++) begin
          length_q[slot] <= slot_len[11*slot +: 11];
-@@ -311,6 +316,7 @@
+@@ -326,6 +331,7 @@
  
    assign lane_valid = lane_valid_q;
    assign processing = processing_q;
