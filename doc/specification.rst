@@ -229,6 +229,14 @@ to placement. The width is set by the rows, so the core is at least 4.22 mm
 wide. Its height follows from the area.
 
 The outline was fixed at RTL freeze, which is the RTL of commit 50e5cc8.
+The RTL has changed once since, in commit 6a75cda, where the compare of the
+pending pattern's times with the CPI's slot times is registered, one
+flip-flop more. The report line that asked for it is the setup miss of
+0.921 ns from ``u_gate_seq.pattern_times_q[129]`` to
+``u_gate_seq.loaded_q[10]`` after the clock tree of run place-3, which no
+placement or repair margin removed. Every port stays cycle-exact against the
+reference model, the bench, the mutants and the equivalence check run on the
+changed RTL, and the outline stays as fixed.
 Its placed cell area, before the clock tree and without fill, is 740,654 um2,
 as in run place-1 (commit 0bdb1d4, whose RTL differs only in where a
 function is declared) and again in route-2. With the macro area of 2,054,914 um2 at 52%, the core

@@ -74,11 +74,29 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# The fixed bank cells' nets are left out of the placer's timing repair, which stops on some
+# of them (RSZ-2008 wire step options empty) and cannot move their cells anyway.
+set held_nets {}
+foreach entry $bank_regions {
+  foreach inst [lindex $entry 2] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+      }
+    }
+  }
+}
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -skip_initial_place -density $place_density -timing_driven \
   -timing_driven_net_reweight_overflow {25 15} -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 foreach entry $bank_regions {
   lassign $entry name box members
   set region [odb::dbRegion_create $block $name]

@@ -91,8 +91,13 @@ set pair_ux [tcl::mathfunc::max {*}[lmap box $coef_boxes {lindex $box 2}]]
 set north_coef_uy [tcl::mathfunc::max {*}[lmap box $coef_boxes {lindex $box 3}]]
 set south_coef_ly [tcl::mathfunc::min {*}[lmap box $coef_boxes {lindex $box 1}]]
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
+
+# the spine's edges on whole rows, so that the legaliser can use every row of a band
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set spine_ly [expr {[lindex [box_um [$history_sram([lindex $south_history_slots 0]) getBBox]] 3] + $macro_halo}]
+set spine_ly [expr {$core_ly + ceil(($spine_ly - $core_ly) / $row_height - 1e-6) * $row_height}]
 set spine_uy [expr {[lindex [box_um [$history_sram([lindex $north_history_slots 0]) getBBox]] 1] - $macro_halo}]
+set spine_uy [expr {$core_ly + floor(($spine_uy - $core_ly) / $row_height + 1e-6) * $row_height}]
 set centre_x [expr {($pair_lx + $pair_ux) / 2.0}]
 
 # read registers, read clock gate and the bank's own control gates at its pin edge
@@ -343,7 +348,8 @@ foreach bank $history_banks {
   foreach inst $members {
     set x [expr {[info exists seed_x($inst)] ? $seed_x($inst) : ($lx + $ux) / 2.0}]
     set x [expr {min(max($x, $lx), $ux - double([[$inst getMaster] getWidth]) / $dbu)}]
-    $inst setLocation [um $x] [um [expr {$ly + rand() * ($uy - $ly - 3.78)}]]
+    set rows [expr {int(round(($uy - $ly) / $row_height))}]
+    $inst setLocation [um $x] [um [expr {$ly + int(rand() * $rows) * $row_height}]]
     $inst setPlacementStatus FIRM
   }
 }
