@@ -21,7 +21,7 @@ FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/rep
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
-.PHONY: final handoff reset_sim signoff
+.PHONY: final handoff reset_sim risk signoff
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -160,10 +160,11 @@ $(BUILD)/final/mtd.odb: $(BUILD)/final/inputs.sha $(BUILD)/timing_eco_2/mtd.odb
 
 final: $(BUILD)/final/mtd.odb
 
-# hand-off views: abstract, Liberty and parasitics at each corner, netlist, constraints by mode
+# hand-off views: layout, abstract, Liberty and parasitics at each corner, netlist and
+# constraints by mode; the abstract's pins must be those of doc/pin_order.rst
 handoff: $(BUILD)/final/mtd.odb
 	@mkdir -p $(BUILD)/handoff
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  echo "handoff: $$corner corner"; \
 	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff/$$corner.log 2>&1 || \
 	    { tail -n 40 $(BUILD)/handoff/$$corner.log; echo "handoff: failed, see $(BUILD)/handoff/$$corner.log"; exit 1; }; \
@@ -173,7 +174,18 @@ handoff: $(BUILD)/final/mtd.odb
 	  MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/handoff/$$mode.log 2>&1 || \
 	    { tail -n 40 $(BUILD)/handoff/$$mode.log; echo "handoff: failed, see $(BUILD)/handoff/$$mode.log"; exit 1; }; \
 	done
+	python3 scripts/pin_table.py $(BUILD)/handoff/mtd.lef $(BUILD)/handoff/pin_order.rst
+	@cmp -s $(BUILD)/handoff/pin_order.rst doc/pin_order.rst || \
+	  { diff doc/pin_order.rst $(BUILD)/handoff/pin_order.rst | head -n 20; \
+	    echo "handoff: the abstract's pins differ from doc/pin_order.rst"; exit 1; }
 	@echo "handoff: $$(ls $(BUILD)/handoff/mtd* | wc -l) views in $(BUILD)/handoff"
+
+# slack of the hold decision, the read bus and the SRAM write data in both modes at every
+# corner, on the parasitics that sign-off extracts from the final database
+risk: $(BUILD)/final/mtd.odb
+	signoff run signoff/mtd.toml --only parasitics -D layout=$(BUILD)/final --out $(SIGNOFF_OUT)/final-parasitics \
+	  > $(BUILD)/final/parasitics.log 2>&1 || { tail -n 20 $(BUILD)/final/parasitics.log; exit 1; }
+	scripts/risk_paths.sh $< $(SIGNOFF_OUT)/final-parasitics/parasitics $(BUILD)/risk
 
 # four-state reset simulation of the final netlist, and on tests/cases/reset_sim_state_unreset.sed,
 # which must fail
@@ -196,7 +208,7 @@ define check
 	  > $(BUILD)/checks/$(1).result
 endef
 
-SIGNOFF_CHECKS := signoff scan_shift reset_sim floorplan handoff
+SIGNOFF_CHECKS := signoff scan_shift reset_sim floorplan handoff risk
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
@@ -209,6 +221,7 @@ signoff: $(BUILD)/final/mtd.odb
 	$(call check,reset_sim,$(MAKE) --no-print-directory reset_sim)
 	$(call check,floorplan,CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,handoff,$(MAKE) --no-print-directory handoff)
+	$(call check,risk,$(MAKE) --no-print-directory risk)
 	@cat $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
 	@! grep -q "^FAIL" $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
 

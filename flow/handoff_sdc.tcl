@@ -13,8 +13,9 @@ foreach lib $corner_libs(slow) {
 }
 read_db $build_dir/final/mtd.odb
 
-# the port budgets refer to the register nearest the mean clock arrival, found on extracted wires
-extract_parasitics -ext_model_file $rcx_rules
+# the port budgets refer to the register nearest the mean clock arrival, found on the
+# hand-off's parasitics of the slow corner
+read_spef $out_dir/mtd_slow.spef
 set ::clock_tree_built 1
 set ::MODE $mode
 read_sdc $sdc_file

@@ -85,7 +85,9 @@ foreach net [$block getNets] {
 set_max_fanout 8 [current_design]
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-repair_timing -setup -setup_margin $setup_margin -repair_tns $tns_end_percent
+# the routes are extracted as sign-off extracts them, so only a small setup margin is kept
+set eco_setup_margin 0.05
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $tns_end_percent
 detailed_placement
 
 # new, resized and moved cells lose the wires of their nets

@@ -77,9 +77,9 @@ which is 0.37.
      - 0 after 4 extra iterations
    * - place-4
      - pattern-time compare registered (commit 6a75cda), bands on whole rows
-     - see below
-     - see below
-     - see below
+     - +0.013
+     - -0.006, ``u_magnitude.smaller_q[4]`` to ``u_magnitude.sum_q[31]``
+     - 0 after 2 extra iterations
 
 Place-2 overflowed only where the router has no capacity (3,374 markers of
 capacity 0), at the edges of the north pocket and the coefficient banks:
@@ -95,3 +95,24 @@ bits of the pattern times against the slot times decide the start of
 processing in the same cycle, through ten levels of NOR4 and NAND4 gates
 into the sequencer's start decision. That report line asked for the
 registered compare of commit 6a75cda (doc/specification.rst, RTL freeze).
+
+Place-4 at global route
+-----------------------
+
+Place-4 is the base of the layout that goes to sign-off. On the global
+routes, with the fitted estimates of run correlation-1 and after repair with
+a setup margin of 0.20 ns and a hold margin of 0.10 ns::
+
+    global route: slow worst slack -0.616 ns, tns -10.837 ns, fast hold -0.080 ns, slow hold -0.112 ns
+    after repair: slow worst slack -0.389 ns, tns -1.175 ns, fast hold 0.100 ns, slow hold 0.262 ns
+    total overflow 0
+
+The worst paths are the lanes' product adders (``u_lane[3].u_mac.digits_i_q[4]``
+to ``product_ib_q[27]``), which the estimate reads about 0.29 ns worse than
+the extraction (run correlation-1). The heaviest SRAM read-data net is
+10.7 fF on a history bank, against 74.98 fF on the routed place-1 layout,
+and 47.7 fF on a coefficient bank, whose outputs feed the lanes directly,
+against the limit of 64 fF. The repair left four nets over the fanout
+limit of 8, where the rebuffer strings were taken out after the last
+slew repair, and one scan output at 1.58 ns against the flow's 1.5 ns. The
+timing ECO on the routed database repairs both against the Liberty limits.
