@@ -6,8 +6,10 @@ at the slow corner (1.08 V, 125 C) with 5% derates and 300 ps of setup
 uncertainty, and hold figures at the fast corner unless a row says
 otherwise. Up to place-1 the clocks are ideal and hold is not yet repaired.
 
-The RTL was frozen as of commit 50e5cc8, its last change, and every run from
-route-2 on uses it. The RTL commit column names the flow's commit from then.
+The RTL was frozen as of commit 50e5cc8 and changed once, in commit 6a75cda
+(the registered pattern-time compare, run place-3). The RTL commit column
+names the flow's commit from route-2 on. From route-3 on, routed figures are
+sign-off's extraction (run correlation-1).
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +115,56 @@ route-2 on uses it. The RTL commit column names the flow's commit from then.
      - 0 router, 0 antenna nets, 0 DRC
      - 845,656
      - 54.0%
+   * - place-2
+     - e9f6eb9
+     - data-flow placement, clock tree, global route
+     - -0.755 after the tree
+     -
+     -
+     - 3,932
+     - not routed
+     -
+     -
+   * - place-3
+     - e9f6eb9
+     - pockets blocked, clock tree
+     - -0.921 after the tree
+     -
+     -
+     - 0
+     - not routed
+     -
+     -
+   * - place-4 / route-3, global
+     - 2d5e91d (RTL 6a75cda)
+     - registered compare, global route with repair
+     - -0.389 (estimate)
+     - -1.175
+     - +0.100 (slow +0.262)
+     - 0
+     - not routed
+     - 854,713 after the tree
+     -
+   * - route-3, detailed
+     - 2d5e91d (RTL 6a75cda)
+     - detailed route, sign-off's extraction
+     - +0.320
+     - 0
+     - +0.024 (slow +0.214)
+     - 0
+     - 0 antenna nets, not yet through sign-off
+     -
+     -
+   * - route-3, timing ECO
+     - c387f46 (RTL 6a75cda)
+     - first ECO round
+     - -0.722
+     - -3.423
+     - +0.055 (slow +0.211)
+     - 0
+     - not yet through sign-off
+     -
+     -
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -124,5 +176,8 @@ platform's extraction rules for both corners and are not sign-off figures.
 Records: *Trial synthesis and lane count* (synthesis.rst), *First
 placement* (place-1.rst), *First scan stitching and clock tree* (cts-1.rst),
 *First global and detailed route* (route-1.rst), *Second route with repair
-at global route and a timing ECO* (route-2.rst) and *First full sign-off*
-(signoff-1.rst).
+at global route and a timing ECO* (route-2.rst), *First full sign-off*
+(signoff-1.rst), *Correlation of routed timing with sign-off*
+(correlation-1.rst), *Placement by data flow* (place-2.rst), *Third route,
+on the data-flow placement* (route-3.rst), *Static IR drop fed at the chip
+grid's crossings* (ir-sources.rst) and *Known risk paths* (risk-paths.rst).

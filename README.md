@@ -10,25 +10,32 @@ multiply-accumulate lanes. Samples come in on the north edge, 16-bit
 magnitudes with gate and bin tags leave on the south edge, and a 32-bit
 AHB-Lite port on the west edge controls it.
 
-![routed layout](runs/route.png)
+![placed layout](runs/place-4.png)
 
-The routed block after the second timing ECO round (run signoff-2, flow of
-commit 3b36188): the two SRAM rows along the north and south edges with
-their pins facing the spine, and the logic in the spine between them, the
-solver in its west half and the lanes at its centre.
+The placement of run place-4 (commit 2d5e91d), which the current flow
+routes: the two SRAM rows along the north and south edges with their pins
+facing the spine, the read registers in a band along every bank's pin edge,
+the datapath between the coefficient pairs, the solver and the control at
+the west end, and only the port registers in the pockets at the pair gaps.
+runs/route.png is the routed layout of signoff-2, the last full sign-off.
 
 ## Targets and results
 
-The design is **not signed off**. The full sign-off run on the final layout
-(signoff-2) ends SIGNOFF OPEN: every check passes except setup slack, missed
-by 0.156 ns on three endpoints at the slow corner, and the electrical check,
-with two slew and seven capacitance misses. Both stand in signoff/pending
-with their figures. The RTL is frozen as of commit 50e5cc8, its last change,
-and the outline is fixed from its placed area.
+The design is **not signed off**. The last full sign-off run (signoff-2,
+flow of commit 3b36188, the old placement) ended SIGNOFF OPEN with a setup
+miss of 0.156 ns and electrical misses. The flow has since been redesigned
+(issue 8): placement by data flow, routed timing extracted exactly as
+sign-off extracts it, and the pattern-time compare registered (commit
+6a75cda, the one RTL change since freeze). Its routed database (route-3)
+reads setup +0.320 ns and hold +0.024 ns with sign-off's extraction, but has
+seven fanout and one SRAM-pin slew miss, and its first timing ECO round
+repaired those while opening setup to -0.722 ns. No full sign-off has run on
+the new layout yet; signoff/pending lists both open classes. The figures
+below name their run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | -0.156 ns, 3 of 12,806 endpoints (gate sequencer pattern compare) | signoff-2, 3b36188 |
+| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | -0.156 ns (signoff-2); +0.320 ns on the route-3 routed database, -0.722 ns after its timing ECO (flow, sign-off extraction) | signoff-2 3b36188; route-3 c387f46 |
 | hold, slow, typical and fast corners, func and shift | slack >= 0 | met at every corner and mode | signoff-2, 3b36188 |
 | scan shift at 25 MHz | slack >= 0 | met | signoff-2, 3b36188 |
 | port registers against the mean clock arrival | within 500 ps (with macros) | 414.5 ps | signoff-2, 3b36188 |
@@ -42,47 +49,51 @@ and the outline is fixed from its placed area.
 | outline | about 3.5:1 | core 4,220.16 x 1,273.86 um (3.31:1), die 4,229.76 x 1,281.42 um, 5.420 mm2 | signoff-2, 3b36188 |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5; 0 router violations, 0 opens, 0 shorts | signoff-2, 3b36188 |
 | antennas | none | 0 nets | signoff-2, 3b36188 |
-| static IR drop | 3% per rail (1.5% block budget) | 0.036% at 13.51 mW on the workload, fed at the TopMetal1 pins | signoff-2, 3b36188 |
+| static IR drop | 3% per rail (1.5% block budget) | 0.038% VDD, 0.024% VSS fed only at the assumed chip grid crossings (runs/ir-sources.rst) | signoff-2 database |
 | DRC, LVS | no marker, no fault | DRC 0 markers over the kit's 590 main rules (extra rules left out as at a release, density not checked); LVS 0 opens, 0 shorts, 0 port faults over 235,922 instances | signoff-2, 3b36188 |
 | equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); all runs pass on the netlist | signoff-2, 3b36188 |
-| inhibit revision | signed off again | drafted on the routed base (doc/eco.rst), not signed off | - |
+| inhibit revision | signed off | tests pass on the patched bench (doc/eco.rst); ECO script, cell count and sign-off configuration drafted, not run on the new base | - |
 
 runs/signoff-2.txt has the sign-off verdicts, and runs/runs.rst the table
 of runs with a record of each.
 
 ## What is closed and what is open
 
-Closed:
+Closed this round:
 
-- Specification (doc/), reference model and self-checking testbench with
-  eleven runs, all passing against the RTL and the final netlist.
-- RTL of every unit at full size, frozen as of commit 50e5cc8. Coverage is
-  99.7% of lines and 99.2% of branches, and the mutant check passes its
-  bars with four survivors that no port can see (runs/mutants.rst). Both
-  run in CI.
-- The flow from synthesis to GDS, one script a stage, driven by make:
-  floorplan with the outline fixed at freeze, power grid, placement, scan
-  stitching, clock tree with repair, global route with repair and diodes,
-  detailed route with antenna rounds, two timing ECO rounds on sign-off's
-  own parasitics, and the final stage with GDS and hand-off views (LEF,
-  Liberty and SPEF per corner, netlist, SDC per mode).
-- Every layout check of the sign-off (placement, macros, grid, routing,
-  antenna, DRC, LVS, power, IR drop), the constraint checks, crossings,
-  equivalence and gate-level simulation pass on the final layout.
+- Correlation: the flow's routed timing is sign-off's to the picosecond
+  (run correlation-1). `extract_parasitics` annotated no corner, and
+  sign-off scales capacitance by 1.12 and 0.88; flow/parasitics.tcl extracts
+  and reads per corner as sign-off does, and flow/rc.tcl holds estimates
+  fitted to the extraction, from which the pre-route margins come.
+- Placement by data flow with bank regions, buffer strings along the rows
+  for every bank-shared net (the hold decision, address, write data and
+  capture enable), units seeded by cone, and blocked pockets (runs/place-2.rst,
+  place-1.png to place-4.png). History read-data nets fell from 74.98 fF to
+  10.8 fF.
+- The pattern-time compare is registered (commit 6a75cda), with two
+  assertions that show it exact where it is used; bench and patched bench pass.
+- Outline: the Floorplan section gives the reason for 3.31:1.
+- IR drop fed at the chip grid's crossings, known-risk slack script
+  (`make risk`), hand-off at slow, typical and fast with a pin-order check,
+  and integration notes with the pin table (doc/integration.rst).
+- Inhibit revision tests (doc/eco.rst).
 
 Open:
 
-- Setup: three endpoints of the gate sequencer's pattern compare miss by up
-  to 0.156 ns at the slow corner. Weak gates drive long wires there; the
-  ECO on a routed database can resize but not buffer.
-- Electrical: two read clock-gate enables of the history banks are 9 ps over
-  the slew limit, and seven pins over their capacitance limit, among them
-  SRAM read-data pins whose read registers stand away from the bank pins.
-  Fencing the read registers beside the pins is not done.
-- The pulse-inhibit revision: its RTL and bench patches and its ECO script
-  are drafted (doc/eco.rst); two of its new registers miss hold by up to
-  47 ps on the draft run, and its sign-off configuration with a [frozen]
-  table is not written.
+- Setup and electrical on the new layout: the timing ECO round lost 1.04 ns
+  of setup on `u_writer.wr_valid_reg` to `u_gate_seq.zero_q[11]_reg`; the
+  cause is not traced. The global-route stage leaves fanout misses where it
+  takes rebuffer strings out after its last slew repair.
+- No full sign-off, final stage, reset simulation, scan shift or `make risk`
+  on the new layout.
+- The inhibit revision's ECO script (flow/eco_lib.tcl, flow/eco_inhibit.tcl),
+  cell count (scripts/eco_count.py), make rules (mk/inhibit.mk, not yet
+  included by the Makefile) and configuration (signoff/mtd_inhibit.toml) are
+  drafts that have not run on the new base.
+- The kit's extra DRC rules did not finish on the signoff-2 GDS in 2 h 47 min
+  (scripts/drc_extra.sh) and are unchecked.
+- Release 1.0 is not made.
 
 ## Building and testing
 
@@ -99,8 +110,7 @@ sign-off check on the placed database. `.ci/run` calls it.
 sign-off (`signoff run signoff/mtd.toml`, both modes, all corners) and the
 project's own checks: the scan shift through every chain, the four-state
 reset simulation, the floorplan and scan target check on the final
-database, and the hand-off views. It takes about two and a half hours from a clean
-build. `make SIGNOFF_FLAGS=--record signoff` also renews runs/signoff.csv.
+database, and the hand-off views. It takes about three hours from a clean build. `make SIGNOFF_FLAGS=--record signoff` also renews runs/signoff.csv.
 
 The project needs these tools, as installed on the build machine:
 
