@@ -21,7 +21,7 @@ FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/rep
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
-.PHONY: final handoff reset_sim risk signoff
+.PHONY: final handoff reset_sim risk signoff drc_extra
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -160,25 +160,29 @@ $(BUILD)/final/mtd.odb: $(BUILD)/final/inputs.sha $(BUILD)/timing_eco_2/mtd.odb
 
 final: $(BUILD)/final/mtd.odb
 
-# hand-off views: layout, abstract, Liberty and parasitics at each corner, netlist and
-# constraints by mode; the abstract's pins must be those of doc/pin_order.rst
-handoff: $(BUILD)/final/mtd.odb
-	@mkdir -p $(BUILD)/handoff
+# hand-off views of the layout in build folder $(1): layout, abstract, Liberty and parasitics at
+# each corner, netlist and constraints by mode; the abstract's pins must be those of doc/pin_order.rst
+define handoff_views
+	@mkdir -p $(1)/handoff
 	@for corner in slow typ fast; do \
-	  echo "handoff: $$corner corner"; \
-	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(BUILD)/handoff/$$corner.log 2>&1 || \
-	    { tail -n 40 $(BUILD)/handoff/$$corner.log; echo "handoff: failed, see $(BUILD)/handoff/$$corner.log"; exit 1; }; \
+	  echo "handoff: $(1), $$corner corner"; \
+	  BUILD_DIR=$(1) CORNER=$$corner $(OPENROAD) flow/handoff.tcl > $(1)/handoff/$$corner.log 2>&1 || \
+	    { tail -n 40 $(1)/handoff/$$corner.log; echo "handoff: failed, see $(1)/handoff/$$corner.log"; exit 1; }; \
 	done
 	@for mode in func shift; do \
-	  echo "handoff: $$mode constraints"; \
-	  MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(BUILD)/handoff/$$mode.log 2>&1 || \
-	    { tail -n 40 $(BUILD)/handoff/$$mode.log; echo "handoff: failed, see $(BUILD)/handoff/$$mode.log"; exit 1; }; \
+	  echo "handoff: $(1), $$mode constraints"; \
+	  BUILD_DIR=$(1) MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(1)/handoff/$$mode.log 2>&1 || \
+	    { tail -n 40 $(1)/handoff/$$mode.log; echo "handoff: failed, see $(1)/handoff/$$mode.log"; exit 1; }; \
 	done
-	python3 scripts/pin_table.py $(BUILD)/handoff/mtd.lef $(BUILD)/handoff/pin_order.rst
-	@cmp -s $(BUILD)/handoff/pin_order.rst doc/pin_order.rst || \
-	  { diff doc/pin_order.rst $(BUILD)/handoff/pin_order.rst | head -n 20; \
+	python3 scripts/pin_table.py $(1)/handoff/mtd.lef $(1)/handoff/pin_order.rst
+	@cmp -s $(1)/handoff/pin_order.rst doc/pin_order.rst || \
+	  { diff doc/pin_order.rst $(1)/handoff/pin_order.rst | head -n 20; \
 	    echo "handoff: the abstract's pins differ from doc/pin_order.rst"; exit 1; }
-	@echo "handoff: $$(ls $(BUILD)/handoff/mtd* | wc -l) views in $(BUILD)/handoff"
+	@echo "handoff: $$(ls $(1)/handoff/mtd* | wc -l) views in $(1)/handoff"
+endef
+
+handoff: $(BUILD)/final/mtd.odb
+	$(call handoff_views,$(BUILD))
 
 # slack of the hold decision, the read bus and the SRAM write data in both modes at every
 # corner, on the parasitics that sign-off extracts from the final database
@@ -186,6 +190,11 @@ risk: $(BUILD)/final/mtd.odb
 	signoff run signoff/mtd.toml --only parasitics -D layout=$(BUILD)/final --out $(SIGNOFF_OUT)/final-parasitics \
 	  > $(BUILD)/final/parasitics.log 2>&1 || { tail -n 20 $(BUILD)/final/parasitics.log; exit 1; }
 	scripts/risk_paths.sh $< $(SIGNOFF_OUT)/final-parasitics/parasitics $(BUILD)/risk
+
+# the kit's extra DRC rules on the final GDS, which sign-off leaves out at this size; run once a
+# layout, not in the sign-off target
+drc_extra: $(BUILD)/final/mtd.odb
+	scripts/drc_extra.sh $(BUILD)/final/mtd.gds $(BUILD)/drc_extra
 
 # four-state reset simulation of the final netlist, and on tests/cases/reset_sim_state_unreset.sed,
 # which must fail
@@ -208,11 +217,13 @@ define check
 	  > $(BUILD)/checks/$(1).result
 endef
 
-SIGNOFF_CHECKS := signoff scan_shift reset_sim floorplan handoff risk
+SIGNOFF_CHECKS := signoff scan_shift reset_sim floorplan handoff risk \
+  inhibit_signoff inhibit_count inhibit_scan_shift inhibit_reset_sim inhibit_floorplan inhibit_handoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-# sign-off and the project's own checks on the final layout, then the hand-off views
+# sign-off and the project's own checks on the final layout, then the hand-off views; then the
+# same for the inhibit revision, made by ECO on that layout (mk/inhibit.mk)
 signoff: $(BUILD)/final/mtd.odb
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
@@ -222,6 +233,12 @@ signoff: $(BUILD)/final/mtd.odb
 	$(call check,floorplan,CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,handoff,$(MAKE) --no-print-directory handoff)
 	$(call check,risk,$(MAKE) --no-print-directory risk)
+	$(call check,inhibit_signoff,$(MAKE) --no-print-directory signoff_inhibit)
+	$(call check,inhibit_count,$(MAKE) --no-print-directory eco_count)
+	$(call check,inhibit_scan_shift,$(MAKE) --no-print-directory eco_scan_shift)
+	$(call check,inhibit_reset_sim,$(MAKE) --no-print-directory eco_reset_sim)
+	$(call check,inhibit_floorplan,$(MAKE) --no-print-directory eco_floorplan)
+	$(call check,inhibit_handoff,$(MAKE) --no-print-directory eco_handoff)
 	@cat $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
 	@! grep -q "^FAIL" $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
 
@@ -255,3 +272,5 @@ ci:
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_OUT)/ci-bench $(SIGNOFF_OUT)/ci-early
+
+include mk/inhibit.mk

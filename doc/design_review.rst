@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. A second review of the plan added
-cases R1 to R5. Each row gives the failing case, its severity, the fix now in
+cases R1 to R5. Row C1 is a change found by a timing report after RTL freeze.
+Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the testbench run or flow run
 that covers it. Runs are the ``+test=`` names of the top-level testbench.
 
@@ -45,7 +46,8 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
        and missed gate 0's results.
      - serious
      - The flag loads at the start event on the sequencer's start leaf.
-     - inhibit revision's bench (not built yet)
+     - the inhibit revision's run ``inhibit`` (doc/eco.rst, *Tests*); the
+       base's ``inhibit_ignored``
    * - DR5
      - The first CPI after reset was processed with the SRAMs' power-up
        contents; a core reset during a solve could leave a half-written
@@ -170,3 +172,15 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
      - Bin k is at k ``STEP`` / 2^32 turns a cycle, a fixed grid; ``STEP``
        is copied with the times at ``START``.
      - ``solver``, ``workload``
+   * - C1
+     - After the clock tree of run place-3 the compare of the pending
+       pattern's twelve 32-bit times with the CPI's slot times missed setup
+       by 0.921 ns (``u_gate_seq.pattern_times_q[129]`` to
+       ``u_gate_seq.loaded_q[10]``), and no placement or repair margin
+       removed it.
+     - serious
+     - The compare is registered (commit 6a75cda), one flip-flop more; the
+       times settle before the start event reads the result, which two
+       assertions state (*Specification*, *Floorplan*). Ports unchanged.
+     - every run compares the ports with the reference model; assertions
+       ``slot_times_settled`` and ``pattern_settled_while_pending``

@@ -35,6 +35,9 @@ if {[regexp {STA-[0-9]+\][^\n]*(not found|no valid objects)} $sdc_messages unmat
 # The flow repairs to a slew well under the Liberty limit of 2.5 ns, so that long nets are
 # fixed at placement and not left at the limit after routing. Sign-off keeps the Liberty limit.
 set_max_transition $flow_max_transition [current_design]
+# the Liberty's default fanout limit of 8, which sign-off checks and repair_design reads from the
+# Liberty too, stated as a constraint of the flow
+set_max_fanout $max_fanout [current_design]
 
 source $rc_script
 set_dont_use $dont_use

@@ -1,6 +1,6 @@
 # Setup repair can string dozens of single-fanout rebuffer cells along one path and then
 # fail on it. Such strings of four or more are taken out again and the path is repaired
-# by sizing alone.
+# by sizing alone, after the merged nets are repaired for fanout and slew.
 proc remove_rebuffer_strings {args} {
   set block [ord::get_db_block]
   array set next {}
@@ -40,6 +40,8 @@ proc remove_rebuffer_strings {args} {
   }
   if {[llength $names] > 0} {
     remove_buffers {*}$names
+    # the merged nets can carry more loads than the fanout limit, or a slow slew
+    repair_design
     repair_timing -setup -skip_buffering {*}$args
   }
   return [llength $names]

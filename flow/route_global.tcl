@@ -58,6 +58,17 @@ global_route -end_incremental -congestion_report_file $out_dir/reports/congestio
 
 # diodes where the global routes break the antenna ratio, with a margin for the detailed routes
 repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+
+# A diode is a load, and sign-off counts it in the fanout: on route-3 and route-4 six or seven
+# nets that the slew repair had left at 8 loads or under reached 9 to 13 with their diodes.
+# Hold buffers are slow drivers: an SRAM write-enable pin reached 0.70 ns against its 0.60 ns
+# limit after routing (route-3). Both are repaired here, and hold again after that repair.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_diodes.rpt
 set violations [check_placement -verbose -report_file_name $out_dir/reports/placement.txt]
 if {$violations > 0} {
   utl::error FLW 61 "$violations placement violations after repair"

@@ -31,6 +31,9 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set threads 8
 set flow_mode flow
 set flow_max_transition 1.5
+# the Liberty's default_max_transition and default_max_fanout, which sign-off checks
+set liberty_max_transition 2.5074
+set max_fanout 8
 
 # floorplan
 # outline fixed at RTL freeze: placed cell area and macro area over the core at 52 % utilization

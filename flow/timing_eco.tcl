@@ -81,13 +81,17 @@ foreach net [$block getNets] {
   }
 }
 
-# the kit's fanout limit of 8 binds at sign-off, and repair_design reads it only as a constraint
-set_max_fanout 8 [current_design]
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+# No repair_design here: on the routed database the repair sees no wires on the nets that it
+# makes, and on route-3 its fanout buffers came out as buf_1 cells driving 16 loads over
+# 0.47 pF (setup -0.722 ns after the round) and, repaired to the Liberty's slew limit, 41 loads
+# over 0.58 pF (-1.209 ns). Slew, capacitance and fanout are repaired in the stages before
+# routing, and a miss after routing is fixed in the stage that made it.
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 # the routes are extracted as sign-off extracts them, so only a small setup margin is kept
 set eco_setup_margin 0.05
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $tns_end_percent
+# sizes and swaps only, for the same reason
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $tns_end_percent \
+  -skip_buffering -skip_gate_cloning
 detailed_placement
 
 # new, resized and moved cells lose the wires of their nets

@@ -6,7 +6,7 @@ ECO_DB := $(ECO_BUILD)/final/mtd.odb
 # the ECO is made on the base's final database unless another is named
 BASE_ODB ?= $(BUILD)/final/mtd.odb
 
-.PHONY: eco_src eco_synth eco_inhibit eco_count eco_scan_shift signoff_inhibit
+.PHONY: eco_src eco_synth eco_inhibit eco_count eco_scan_shift eco_reset_sim eco_floorplan eco_handoff eco_drc_extra signoff_inhibit
 
 # Each stamp below holds the hashes of what its stage reads, so that a change
 # of the bench alone synthesizes nothing again, and a netlist that comes out
@@ -54,5 +54,25 @@ eco_count: $(ECO_DB)
 eco_scan_shift: $(ECO_DB)
 	scripts/scan_shift.sh $< $(ECO_BUILD)/final/reports/chains.txt
 
+# four-state reset simulation of the revised netlist, with the chains that the ECO traced
+eco_reset_sim: $(ECO_DB)
+	scripts/reset_sim.sh $(ECO_BUILD)/final/mtd.v $(ECO_BUILD)/final/reports/chains.txt
+
+# floorplan and scan targets on the revised database
+eco_floorplan: $(ECO_DB)
+	CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+eco_handoff: $(ECO_DB)
+	$(call handoff_views,$(ECO_BUILD))
+
+eco_drc_extra: $(ECO_DB)
+	scripts/drc_extra.sh $(ECO_BUILD)/final/mtd.gds $(ECO_BUILD)/drc_extra
+
+# Sign-off's [frozen] table names each removed base cell in its except list. The names are the
+# base database's own, so a new base that names a removed cell otherwise stops the run here.
 signoff_inhibit: $(ECO_DB) $(ECO_SRC)/mtd_inhibit.json
+	@for name in $$(awk '$$1 == "removed" {print $$2}' $(ECO_BUILD)/final/reports/cells.txt); do \
+	  grep -q -F "\"$$name\"" signoff/mtd_inhibit.toml || \
+	    { echo "signoff_inhibit: removed cell $$name is not in the except list of signoff/mtd_inhibit.toml"; exit 1; }; \
+	done
 	signoff run signoff/mtd_inhibit.toml -D base=$(BASE_ODB) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtd_inhibit

@@ -16,10 +16,12 @@ out=$(realpath "$out")
 gds=$(realpath "$gds")
 rm -f "$out/extra.lyrdb" "$out/summary.txt"
 
-# the kit's extra rules, flat and on one core as sign-off runs them
+# The kit's extra rules in the deck's hierarchical (deep) mode: flat and on one core, as sign-off
+# runs them, the deck had not finished after 2 h 47 min on this die. The rules are the same.
+threads=${DRC_THREADS:-4}
 start=$(date +%s)
 klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top" -rd report="$out/extra.lyrdb" \
-  -rd run_mode=flat -rd threads=1 -rd no_recommended=false -rd log=/dev/null > "$out/extra.log" 2>&1
+  -rd run_mode=deep -rd threads="$threads" -rd no_recommended=false -rd log=/dev/null > "$out/extra.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 if [ $status -ne 0 ] || ! grep -q "maximum ruleSet completed" "$out/extra.log" || [ ! -f "$out/extra.lyrdb" ]; then
