@@ -21,7 +21,7 @@ FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/rep
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
-.PHONY: final handoff reset_sim risk signoff drc_extra
+.PHONY: final handoff reset_sim risk signoff signoff_base signoff_eco drc_extra
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -209,38 +209,49 @@ reset_sim: $(BUILD)/final/mtd.odb
 	@grep "^reset simulation: FAIL" $(BUILD)/reset_sim/state_unreset.log
 	@echo "reset simulation: passed on the final netlist and failed on the bad input"
 
-# One check of the sign-off target: its output goes to a log and its last line to a result. A
-# failure is recorded, and the next check still runs.
+# One check of the sign-off target, into the checks folder $(1): its output goes to a log and its
+# last line to a result. A failure is recorded, and the next check still runs.
 define check
-	@if { $(2); } 2>&1 | tee $(BUILD)/checks/$(1).log; then verdict=PASS; else verdict=FAIL; fi; \
-	echo "$$verdict  $(1): $$(grep -v 'finish called at' $(BUILD)/checks/$(1).log | tail -n 1)" \
-	  > $(BUILD)/checks/$(1).result
+	@if { $(3); } 2>&1 | tee $(1)/$(2).log; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict  $(2): $$(grep -v 'finish called at' $(1)/$(2).log | tail -n 1)" \
+	  > $(1)/$(2).result
 endef
 
-SIGNOFF_CHECKS := signoff scan_shift reset_sim floorplan handoff risk \
-  inhibit_signoff inhibit_count inhibit_scan_shift inhibit_reset_sim inhibit_floorplan inhibit_handoff
+BASE_CHECKS := signoff scan_shift reset_sim floorplan handoff risk
+ECO_CHECKS := signoff count scan_shift reset_sim floorplan handoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
+# cores for each sign-off run; the two revisions' checks can run side by side (make -j2 signoff)
+SIGNOFF_JOBS ?= 7
 
-# sign-off and the project's own checks on the final layout, then the hand-off views; then the
-# same for the inhibit revision, made by ECO on that layout (mk/inhibit.mk)
-signoff: $(BUILD)/final/mtd.odb
+# sign-off and the project's own checks on the final layout, with the hand-off views
+signoff_base: $(BUILD)/final/mtd.odb
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
-	$(call check,signoff,signoff run signoff/mtd.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtd)
-	$(call check,scan_shift,scripts/scan_shift.sh $< $(BUILD)/scan/reports/chains.txt)
-	$(call check,reset_sim,$(MAKE) --no-print-directory reset_sim)
-	$(call check,floorplan,CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl)
-	$(call check,handoff,$(MAKE) --no-print-directory handoff)
-	$(call check,risk,$(MAKE) --no-print-directory risk)
-	$(call check,inhibit_signoff,$(MAKE) --no-print-directory signoff_inhibit)
-	$(call check,inhibit_count,$(MAKE) --no-print-directory eco_count)
-	$(call check,inhibit_scan_shift,$(MAKE) --no-print-directory eco_scan_shift)
-	$(call check,inhibit_reset_sim,$(MAKE) --no-print-directory eco_reset_sim)
-	$(call check,inhibit_floorplan,$(MAKE) --no-print-directory eco_floorplan)
-	$(call check,inhibit_handoff,$(MAKE) --no-print-directory eco_handoff)
-	@cat $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
-	@! grep -q "^FAIL" $(foreach name,$(SIGNOFF_CHECKS),$(BUILD)/checks/$(name).result)
+	$(call check,$(BUILD)/checks,signoff,signoff run signoff/mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtd)
+	$(call check,$(BUILD)/checks,scan_shift,scripts/scan_shift.sh $< $(BUILD)/scan/reports/chains.txt)
+	$(call check,$(BUILD)/checks,reset_sim,$(MAKE) --no-print-directory reset_sim)
+	$(call check,$(BUILD)/checks,floorplan,CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call check,$(BUILD)/checks,handoff,$(MAKE) --no-print-directory handoff)
+	$(call check,$(BUILD)/checks,risk,$(MAKE) --no-print-directory risk)
+
+# the same for the inhibit revision, made by ECO on the final layout (mk/inhibit.mk)
+signoff_eco: $(BUILD)/final/mtd.odb
+	@rm -rf $(ECO_BUILD)/checks
+	@mkdir -p $(ECO_BUILD)/checks
+	$(call check,$(ECO_BUILD)/checks,signoff,$(MAKE) --no-print-directory signoff_inhibit SIGNOFF_FLAGS="-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)")
+	$(call check,$(ECO_BUILD)/checks,count,$(MAKE) --no-print-directory eco_count)
+	$(call check,$(ECO_BUILD)/checks,scan_shift,$(MAKE) --no-print-directory eco_scan_shift)
+	$(call check,$(ECO_BUILD)/checks,reset_sim,$(MAKE) --no-print-directory eco_reset_sim)
+	$(call check,$(ECO_BUILD)/checks,floorplan,$(MAKE) --no-print-directory eco_floorplan)
+	$(call check,$(ECO_BUILD)/checks,handoff,$(MAKE) --no-print-directory eco_handoff)
+
+# both revisions: every check runs, and the target fails if any failed
+signoff: signoff_base signoff_eco
+	@cat $(foreach name,$(BASE_CHECKS),$(BUILD)/checks/$(name).result)
+	@cat $(foreach name,$(ECO_CHECKS),$(ECO_BUILD)/checks/$(name).result)
+	@! grep -q "^FAIL" $(foreach name,$(BASE_CHECKS),$(BUILD)/checks/$(name).result) \
+	  $(foreach name,$(ECO_CHECKS),$(ECO_BUILD)/checks/$(name).result)
 
 # floorplan and scan targets on the placed design
 check: $(BUILD)/place/mtd.odb

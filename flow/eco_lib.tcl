@@ -36,7 +36,7 @@ proc is_flop {pins} {
 
 # cell functions from Liberty
 # A signature is a random simulation of 2,048 patterns at once, with register,
-# macro and input port outputs as free variables. Ports in held_ports are 0 in
+# macro and input port outputs as free variables (biased, see free_variable). Ports in held_ports are 0 in
 # every pattern.
 set width 2048
 set mask [expr {(1 << $width) - 1}]
@@ -84,14 +84,32 @@ proc gate_output {cell} {
   return ""
 }
 
+# Half of the patterns are uniform. In a quarter each variable is 1 with a
+# probability of 1/64 and in the last quarter 0 with that probability, so that
+# wide compares (a 24-bit time of 0, say) are true in many patterns: with
+# uniform patterns alone a function that differs from another only there gave
+# the same signature, and the CPI flag of the inhibit ECO was cut at such a
+# net (equivalence check of the ECO's trial on route-3).
+proc random_bits {count} {
+  set value 0
+  for {set bit 0} {$bit < $count} {incr bit 30} {
+    set value [expr {($value << 30) | int(rand() * 1073741824)}]
+  }
+  return [expr {$value & ((1 << $count) - 1)}]
+}
+
 proc free_variable {key} {
-  global variables width mask
+  global variables width
   if {![info exists variables($key)]} {
-    set value 0
-    for {set bit 0} {$bit < $width} {incr bit 30} {
-      set value [expr {($value << 30) | int(rand() * 1073741824)}]
+    set half [expr {$width / 2}]
+    set quarter [expr {$width / 4}]
+    set sparse [expr {(1 << $quarter) - 1}]
+    set dense 0
+    for {set draw 0} {$draw < 6} {incr draw} {
+      set sparse [expr {$sparse & [random_bits $quarter]}]
+      set dense [expr {$dense | [random_bits $quarter]}]
     }
-    set variables($key) [expr {$value & $mask}]
+    set variables($key) [expr {[random_bits $half] | ($sparse << $half) | ($dense << ($half + $quarter))}]
   }
   return $variables($key)
 }

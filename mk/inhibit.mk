@@ -5,6 +5,7 @@ ECO_NETLIST := $(ECO_BUILD)/synth/mtd.v
 ECO_DB := $(ECO_BUILD)/final/mtd.odb
 # the ECO is made on the base's final database unless another is named
 BASE_ODB ?= $(BUILD)/final/mtd.odb
+ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mtd_inhibit
 
 .PHONY: eco_src eco_synth eco_inhibit eco_count eco_scan_shift eco_reset_sim eco_floorplan eco_handoff eco_drc_extra signoff_inhibit
 
@@ -75,4 +76,5 @@ signoff_inhibit: $(ECO_DB) $(ECO_SRC)/mtd_inhibit.json
 	  grep -q -F "\"$$name\"" signoff/mtd_inhibit.toml || \
 	    { echo "signoff_inhibit: removed cell $$name is not in the except list of signoff/mtd_inhibit.toml"; exit 1; }; \
 	done
-	signoff run signoff/mtd_inhibit.toml -D base=$(BASE_ODB) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtd_inhibit
+	signoff run signoff/mtd_inhibit.toml -D base=$(BASE_ODB) -D source=$(ECO_SRC) -D synth=$(ECO_NETLIST) \
+	  -D layout=$(ECO_BUILD)/final $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)

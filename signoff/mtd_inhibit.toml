@@ -42,7 +42,7 @@ except = [
   "u_result.res_flag_reg",
   # removed: the tie cell that drove res_flag in the base; its name is the base's own, and the ECO's
   # reports/cells.txt gives it again after a new base
-  "_51367__9",
+  "_51460__9",
 ]
 reason = "the inhibit ECO adds four flip-flops on existing clock leaves and removes the constant driver of res_flag"
 
