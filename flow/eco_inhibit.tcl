@@ -42,6 +42,13 @@ note "new registers: $new_flops"
 note "registers with a changed next state: [llength $changed_flops] ([join $changed_flops {, }])"
 note "changed outputs: $changed_outputs"
 index_equivalent_nets
+# Cones are cut at base nets of the same random signature. Cut so, the CPI
+# flag's cone passes this script's own comparison but fails sign-off's
+# equivalence check on u_writer.cpi_inhibit_q, with uniform and with biased
+# patterns; copied whole down to registers (cut_at_equal_nets 0) the change
+# needs 110 cells and 50 taps, over the limit of 200, and repair_design stops on
+# a base pin that it may not touch (RSZ-3006). runs/eco-inhibit-1.rst has all three.
+set cut_at_equal_nets 1
 
 # reset nets of the new registers: base nets of the same function
 foreach name $new_flops {

@@ -332,8 +332,9 @@ proc find_changes {} {
 }
 
 # equivalent nets of the base
-# Any net of the base with the signature of a net in a changed cone is taken
-# as a cut point. Nets that are 1 or 0 in nearly every pattern are never
+# With cut_at_equal_nets set, any net of the base with the signature of a net
+# in a changed cone is taken as a cut point; otherwise cones are copied down to
+# registers, ports and macros, and equal nets serve only to find reset nets. Nets that are 1 or 0 in nearly every pattern are never
 # matched, because the random patterns cannot tell such functions apart.
 proc index_equivalent_nets {} {
   global block equivalent rare_limit width
@@ -423,7 +424,7 @@ proc copy_net {eco_net anchor {build 0}} {
   set from_new_flop [info exists new_flop_set($driver_inst)]
   set signature [eco_signature $eco_net]
   set count [ones $signature]
-  if {!$build && !$from_new_flop && [info exists equivalent($signature)] \
+  if {$::cut_at_equal_nets && !$build && !$from_new_flop && [info exists equivalent($signature)] \
         && $count >= $rare_limit && $count <= $width - $rare_limit} {
     set mapped($eco_net) [nearest_net $equivalent($signature) $anchor]
     return $mapped($eco_net)
@@ -516,7 +517,7 @@ proc copy_cost {eco_net} {
   set from_new_flop [info exists new_flop_set($driver_inst)]
   set signature [eco_signature $eco_net]
   set count [ones $signature]
-  if {!$from_new_flop && [info exists equivalent($signature)] && $count >= $rare_limit && $count <= $width - $rare_limit} {
+  if {$::cut_at_equal_nets && !$from_new_flop && [info exists equivalent($signature)] && $count >= $rare_limit && $count <= $width - $rare_limit} {
     return 0
   }
   if {!$from_new_flop && [lindex [cell_function $eco_master($driver_inst) $driver_pin] 0] ne "logic"} {

@@ -62,10 +62,15 @@ repair_antennas -iterations $antenna_iterations -ratio_margin $antenna_ratio_mar
 # A diode is a load, and sign-off counts it in the fanout: on route-3 and route-4 six or seven
 # nets that the slew repair had left at 8 loads or under reached 9 to 13 with their diodes.
 # Hold buffers are slow drivers: an SRAM write-enable pin reached 0.70 ns against its 0.60 ns
-# limit after routing (route-3). Both are repaired here, and hold again after that repair.
+# limit after routing (route-3). Both are repaired here. The repair's fanout buffers are the
+# smallest that meet the slew limit, and on route-5 a buf_1 drove 8 loads over 0.20 pF on the
+# worst path (-0.947 ns), so setup is repaired again, by sizing alone so that no new net is left
+# without its antenna check, and then hold.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $tns_end_percent \
+  -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_diodes.rpt
