@@ -231,7 +231,9 @@ signoff_base: $(BUILD)/final/mtd.odb
 	$(call check,$(BUILD)/checks,signoff,signoff run signoff/mtd.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/mtd)
 	$(call check,$(BUILD)/checks,scan_shift,scripts/scan_shift.sh $< $(BUILD)/scan/reports/chains.txt)
 	$(call check,$(BUILD)/checks,reset_sim,$(MAKE) --no-print-directory reset_sim)
-	$(call check,$(BUILD)/checks,floorplan,CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl)
+	$(call check,$(BUILD)/checks,floorplan,CHECK_DB=$(BUILD)/place/mtd.odb CHECK_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl && CHECK_DB=$< CHECK_ROUTED=1 CHECK_SETTINGS=flow/settings.tcl \
+	  $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,$(BUILD)/checks,handoff,$(MAKE) --no-print-directory handoff)
 	$(call check,$(BUILD)/checks,risk,$(MAKE) --no-print-directory risk)
 

@@ -61,7 +61,7 @@ eco_reset_sim: $(ECO_DB)
 
 # floorplan and scan targets on the revised database
 eco_floorplan: $(ECO_DB)
-	CHECK_DB=$< CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$< CHECK_ROUTED=1 CHECK_SETTINGS=flow/settings.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
 eco_handoff: $(ECO_DB)
 	$(call handoff_views,$(ECO_BUILD))

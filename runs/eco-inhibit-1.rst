@@ -244,3 +244,60 @@ Open
   has no setup repair of its own.
 * The base's own setup and electrical misses stand in this revision too, and
   ``signoff/pending`` has no rows for ``mtd_inhibit``.
+
+Runs on the current RTL
+-----------------------
+
+The ECO was run again with the netlist of the patched current RTL, first on
+a copy of the route-3 routed database (its final stage run by hand, six
+threads, ``ECO_BUILD=build/lead/eco_r3``), then by ``make signoff_eco`` on
+the route-6 base. On the route-3 copy it added 75 cells (limit 200), moved
+none and removed the tie cell ``_51460__9`` of ``res_flag``; no hold delay
+cell was needed at its 44 endpoints, and 0 nets broke the antenna rule.
+``scripts/eco_count.py`` passed it (macros, 176 block pins and 2,113 clock
+tree cells unchanged, the four new clock sinks listed).
+
+Sign-off of that trial (``signoff run signoff/mtd_inhibit.toml``, six
+cores) passed frozen, slack (every corner and mode), placement, grid,
+routing, antenna, DRC, LVS, macros, power, IR, bench and coverage, and
+failed:
+
+* **equiv**: ``u_writer.cpi_inhibit_q_reg``'s next state differs from the
+  netlist of the patched RTL, and **gatesim**: the run ``inhibit`` on the
+  final netlist, ``res_flag`` 0 where the model gives 1 (core cycle
+  39,269). The edit's own comparison on 2,048 random patterns had passed.
+* electrical (the A_WEN slew of the route-3 base), clocks (typical-corner
+  clock slew of the route-3 base, whose timing ECO with its clock-driver
+  upsizing was not part of the copy) and port buffers at ``scan_in[3]`` and
+  ``scan_in[4]`` (the copy has no timing ECO, which inserts them): these
+  belong to the copy's base, not to the change.
+
+Three attempts on the equivalence miss, each judged by sign-off's ``equiv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change to the edit
+     - result
+   * - 1
+     - cut at base nets of equal signature, uniform random patterns
+     - 75 cells; equiv fails on ``u_writer.cpi_inhibit_q_reg``
+   * - 2
+     - a quarter of the patterns sparse (each bit 1 with a probability of
+       1/64) and a quarter dense, so that wide compares are true in many
+       patterns (flow/eco_lib.tcl, ``free_variable``)
+     - equiv still fails on ``u_writer.cpi_inhibit_q_reg``
+   * - 3
+     - no cut at equal nets: every cone copied down to registers
+       (``cut_at_equal_nets 0``)
+     - on the route-6 base 110 cells and 50 taps, over the limit of 200,
+       and ``repair_design`` stopped on a base pin that it may not touch
+       (RSZ-3006, ``u_gate_seq.read_gate_q[1]``)
+
+The cause is not found: the cut that differs passes 2,048 patterns of both
+kinds, so it differs in a condition that neither kind reaches, or the edit's
+model of the clock gate's enable differs from sign-off's. The script keeps
+attempt 2's patterns with the cut (attempt 1's structure), which completes
+the database and its other checks, and the inhibit revision is not signed
+off.

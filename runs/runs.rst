@@ -165,6 +165,66 @@ sign-off's extraction (run correlation-1).
      - not yet through sign-off
      -
      -
+   * - route-3, ECO trial 1
+     - draft of b68a8cc (RTL 6a75cda)
+     - ECO round to the Liberty slew limit
+     - -1.209
+     - -4.796
+     - +0.078 (slow +0.208)
+     - 0
+     - trial, not kept
+     -
+     -
+   * - route-4
+     - draft of b68a8cc (RTL 6a75cda)
+     - global route, stopped
+     - -0.427
+     - -1.330
+     - -0.024 (slow +0.232)
+     - 0
+     - 6 fanout misses with diodes
+     -
+     -
+   * - route-5
+     - b68a8cc (RTL 6a75cda)
+     - global route, stopped
+     - -0.947
+     - -13.313
+     - +0.100 (slow +0.253)
+     - 0
+     - no fanout miss
+     -
+     -
+   * - route-6, global
+     - 9ebebdf (RTL 6a75cda)
+     - global route
+     - -0.300
+     - -0.979
+     - +0.100 (slow +0.253)
+     - 0
+     -
+     -
+     -
+   * - route-6, detailed
+     - 9ebebdf (RTL 6a75cda)
+     - detailed route, sign-off's extraction
+     - +0.230
+     - 0
+     - +0.035 (slow +0.233)
+     - 0
+     - 0 router violations
+     -
+     -
+   * - signoff-3 (route-6, two ECO rounds)
+     - 9ebebdf (RTL 6a75cda)
+     - full sign-off, clock slew open
+     - +0.230
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 866,459
+     - 52.2% placed, 54.3% final
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -180,4 +240,7 @@ at global route and a timing ECO* (route-2.rst), *First full sign-off*
 (signoff-1.rst), *Correlation of routed timing with sign-off*
 (correlation-1.rst), *Placement by data flow* (place-2.rst), *Third route,
 on the data-flow placement* (route-3.rst), *Static IR drop fed at the chip
-grid's crossings* (ir-sources.rst) and *Known risk paths* (risk-paths.rst).
+grid's crossings* (ir-sources.rst), *Known risk paths* (risk-paths.rst), *Electrical misses
+fixed in the stages that make them* (route-4.rst, runs route-4 to route-6),
+*Third full sign-off, on the route-6 layout* (signoff-3.rst) and *First runs
+of the inhibit ECO* (eco-inhibit-1.rst).

@@ -76,9 +76,17 @@ foreach inst [$block getInsts] {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-result "utilization" [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $placed_utilization $cell_area $macro_area \
-  [expr {$core_width * $core_height}]]
+set utilization_text [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $placed_utilization \
+  $cell_area $macro_area [expr {$core_width * $core_height}]]
+# The target is defined on the placed design before the clock tree; a routed database holds the
+# tree, hold buffers and repairs, so there the figure is reported and the placed database judged.
+if {[info exists ::env(CHECK_ROUTED)]} {
+  puts [format "INFO  %-22s %s on this routed database; the target is judged on the placed database" \
+    utilization $utilization_text]
+} else {
+  result "utilization" [expr {abs($placed_utilization - $target_utilization) <= $utilization_tolerance}] \
+    $utilization_text
+}
 
 set aspect [expr {$core_width / $core_height}]
 result "aspect" [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \

@@ -10,90 +10,83 @@ multiply-accumulate lanes. Samples come in on the north edge, 16-bit
 magnitudes with gate and bin tags leave on the south edge, and a 32-bit
 AHB-Lite port on the west edge controls it.
 
-![placed layout](runs/place-4.png)
+![routed layout](runs/route-6.png)
 
-The placement of run place-4 (commit 2d5e91d), which the current flow
-routes: the two SRAM rows along the north and south edges with their pins
-facing the spine, the read registers in a band along every bank's pin edge,
-the datapath between the coefficient pairs, the solver and the control at
-the west end, and only the port registers in the pockets at the pair gaps.
-runs/route.png is the routed layout of signoff-2, the last full sign-off.
+The routed layout of run route-6 (flow of commit 9ebebdf): the two SRAM rows
+along the north and south edges with their pins facing the spine, the read
+registers in a band along every bank's pin edge, the datapath between the
+coefficient pairs, the solver and the control at the west end.
+runs/place-4.png is its placement.
 
 ## Targets and results
 
-The design is **not signed off**. The last full sign-off run (signoff-2,
-flow of commit 3b36188, the old placement) ended SIGNOFF OPEN with a setup
-miss of 0.156 ns and electrical misses. The flow has since been redesigned
-(issue 8): placement by data flow, routed timing extracted exactly as
-sign-off extracts it, and the pattern-time compare registered (commit
-6a75cda, the one RTL change since freeze). Its routed database (route-3)
-reads setup +0.320 ns and hold +0.024 ns with sign-off's extraction, but has
-seven fanout and one SRAM-pin slew miss, and its first timing ECO round
-repaired those while opening setup to -0.722 ns. No full sign-off has run on
-the new layout yet; signoff/pending lists both open classes. The figures
-below name their run.
+The design is **not signed off**. The base revision's full sign-off on the
+route-6 layout (run signoff-3, flow of commit 9ebebdf, RTL of commit 6a75cda)
+meets setup and hold at every corner in both modes and every electrical,
+physical and logical check, and misses one target: the clock-pin slew at the
+typical corner on 2 of 5,876 pins (256.8 ps against 150), which
+signoff/pending lists with its cause. The inhibit revision is built by ECO on
+that layout, and its netlist fails the equivalence check on one register, so
+it is not signed off either. Release 1.0 is not made.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | -0.156 ns (signoff-2); +0.320 ns on the route-3 routed database, -0.722 ns after its timing ECO (flow, sign-off extraction) | signoff-2 3b36188; route-3 c387f46 |
-| hold, slow, typical and fast corners, func and shift | slack >= 0 | met at every corner and mode | signoff-2, 3b36188 |
-| scan shift at 25 MHz | slack >= 0 | met | signoff-2, 3b36188 |
-| port registers against the mean clock arrival | within 500 ps (with macros) | 414.5 ps | signoff-2, 3b36188 |
-| clock-pin slew, typical corner | at most 150 ps | 116.7 ps | signoff-2, 3b36188 |
-| slew, capacitance, fanout (Liberty, fanout 8) | no miss | 2 slew pins (2.516 ns against 2.507), 7 capacitance pins (up to 389.7 fF against 300; SRAM read data 75 fF against 64) | signoff-2, 3b36188 |
-| scan | eight chains, one clock each | 87 + 7 x 826 to 827 flip-flops; own shift simulation passes every chain on the final netlist | signoff-2, 3b36188 |
-| reset | no control output unknown after reset | own four-state simulation passes on the final netlist, fails on a netlist with one unreset state bit | signoff-2, 3b36188 |
+| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | +0.230 ns (typical +3.812, fast +4.714) | signoff-3 |
+| hold, slow, typical and fast corners, func and shift | slack >= 0 | +0.216, +0.134, +0.082 ns | signoff-3 |
+| scan shift at 25 MHz | slack >= 0 | setup +1.340 ns slow, hold +0.082 ns fast | signoff-3 |
+| port registers against the mean clock arrival | within 500 ps (with macros) | 483.0 ps | signoff-3 |
+| clock-pin slew, typical corner | at most 150 ps | **256.8 ps on 2 of 5,876 pins** (`u_gate_seq.zero_q[5]`, `zero_q[4]`) | signoff-3 |
+| slew, capacitance, fanout (Liberty) | no miss | none | signoff-3 |
+| scan | eight chains, one clock each | 87 + 7 x 826 to 827 flip-flops; own shift simulation passes every chain on the final netlist | signoff-3 |
+| reset | no control output unknown after reset | own four-state simulation passes on the final netlist, fails on a netlist with one unreset state bit | signoff-3 |
 | throughput | at most 48 cycles a gate | 48 | bench `workload` |
-| size | about 31,000 cells | 32,113 logic cells at `LANES` = 4 | sign-off `size` |
-| utilization | 52% | 52.0% at freeze (placed, before the tree); 54.0% on the final layout (845,656 um2 of cells) | place-1 0bdb1d4, signoff-2 3b36188 |
-| outline | about 3.5:1 | core 4,220.16 x 1,273.86 um (3.31:1), die 4,229.76 x 1,281.42 um, 5.420 mm2 | signoff-2, 3b36188 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5; 0 router violations, 0 opens, 0 shorts | signoff-2, 3b36188 |
-| antennas | none | 0 nets | signoff-2, 3b36188 |
-| static IR drop | 3% per rail (1.5% block budget) | 0.038% VDD, 0.024% VSS fed only at the assumed chip grid crossings (runs/ir-sources.rst) | signoff-2 database |
-| DRC, LVS | no marker, no fault | DRC 0 markers over the kit's 590 main rules (extra rules left out as at a release, density not checked); LVS 0 opens, 0 shorts, 0 port faults over 235,922 instances | signoff-2, 3b36188 |
-| equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); all runs pass on the netlist | signoff-2, 3b36188 |
-| inhibit revision | signed off | tests pass on the patched bench (doc/eco.rst); ECO script, cell count and sign-off configuration drafted, not run on the new base | - |
+| size | about 31,000 cells | 32,160 logic cells at `LANES` = 4 | sign-off `size` |
+| utilization | 52% (placed, before the clock tree) | 52.2% on the placed database; 54.3% on the final layout with tree and repairs | signoff-3 |
+| outline | about 3.5:1 | core 4,220.16 x 1,273.86 um (3.31:1, reason in the specification's Floorplan section), die 4,229.76 x 1,281.42 um, 5.420 mm2 | signoff-3 |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5; 0 router violations | signoff-3 |
+| antennas | none | 0 nets | signoff-3 |
+| static IR drop | 3% per rail (1.5% block budget) | 0.032% (0.379 mV), fed at the assumed chip grid crossings | signoff-3 |
+| DRC, LVS | no marker, no fault | 0 markers over the kit's main rules (extra rules left out, see below); LVS passed | signoff-3 |
+| equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); 24 of 24 runs pass on the netlist | signoff-3 |
+| inhibit revision | signed off | ECO of 75 cells on a copy of the route-3 layout: equivalence fails on `u_writer.cpi_inhibit_q`, and the run `inhibit` fails on its netlist; run on the route-6 base in progress at this commit (runs/eco-inhibit-1.rst) | trials, this commit |
 
-runs/signoff-2.txt has the sign-off verdicts, and runs/runs.rst the table
-of runs with a record of each.
+runs/signoff-3.txt has the sign-off verdicts, runs/signoff.csv the recorded
+figures, and runs/runs.rst the table of runs with a record of each. The
+figures above are of the route-6 layout built by the flow of commit 9ebebdf;
+the commit that carries this README changes no flow stage.
 
 ## What is closed and what is open
 
-Closed this round:
+Closed:
 
-- Correlation: the flow's routed timing is sign-off's to the picosecond
-  (run correlation-1). `extract_parasitics` annotated no corner, and
-  sign-off scales capacitance by 1.12 and 0.88; flow/parasitics.tcl extracts
-  and reads per corner as sign-off does, and flow/rc.tcl holds estimates
-  fitted to the extraction, from which the pre-route margins come.
-- Placement by data flow with bank regions, buffer strings along the rows
-  for every bank-shared net (the hold decision, address, write data and
-  capture enable), units seeded by cone, and blocked pockets (runs/place-2.rst,
-  place-1.png to place-4.png). History read-data nets fell from 74.98 fF to
-  10.8 fF.
-- The pattern-time compare is registered (commit 6a75cda), with two
-  assertions that show it exact where it is used; bench and patched bench pass.
-- Outline: the Floorplan section gives the reason for 3.31:1.
-- IR drop fed at the chip grid's crossings, known-risk slack script
-  (`make risk`), hand-off at slow, typical and fast with a pin-order check,
-  and integration notes with the pin table (doc/integration.rst).
-- Inhibit revision tests (doc/eco.rst).
+- Setup, hold and the electrical checks on the new layout (runs/route-4.rst,
+  runs/signoff-3.rst). The timing ECO's `repair_design` made buffers without
+  wires on the routed database (a buf_1 for 16 and then 41 loads, setup
+  -0.722 and -1.209 ns); it is gone, and slew, capacitance and fanout are
+  repaired before routing, including once more after the global-route
+  antenna diodes, followed by setup repair by sizing and hold repair.
+- Correlation: the flow's routed timing is sign-off's (run correlation-1).
+- Placement by data flow (runs/place-2.rst, place-1.png to place-4.png).
+- The pattern-time compare is registered (commit 6a75cda; design review
+  row C1).
+- IR drop at the chip grid's crossings, known-risk slack script (`make
+  risk`), hand-off at slow, typical and fast with a pin-order check, and
+  integration notes with the pin table (doc/integration.rst).
+- `make signoff` runs both revisions' sign-off and own checks (`make -j2
+  signoff` runs them side by side).
 
 Open:
 
-- Setup and electrical on the new layout: the timing ECO round lost 1.04 ns
-  of setup on `u_writer.wr_valid_reg` to `u_gate_seq.zero_q[11]_reg`; the
-  cause is not traced. The global-route stage leaves fanout misses where it
-  takes rebuffer strings out after its last slew repair.
-- No full sign-off, final stage, reset simulation, scan shift or `make risk`
-  on the new layout.
-- The inhibit revision's ECO script (flow/eco_lib.tcl, flow/eco_inhibit.tcl),
-  cell count (scripts/eco_count.py), make rules (mk/inhibit.mk, not yet
-  included by the Makefile) and configuration (signoff/mtd_inhibit.toml) are
-  drafts that have not run on the new base.
-- The kit's extra DRC rules did not finish on the signoff-2 GDS in 2 h 47 min
-  (scripts/drc_extra.sh) and are unchecked.
-- Release 1.0 is not made.
+- Clock-pin slew at the typical corner on two registers that the clock tree
+  hung on one distant leaf (signoff/pending, runs/signoff-3.rst). The fix is
+  in the clock-tree stage and needs a rerun from there.
+- The inhibit revision: its ECO passes its own random-pattern comparison
+  but fails sign-off's equivalence check on `u_writer.cpi_inhibit_q`; three
+  attempts are recorded in runs/eco-inhibit-1.rst, the cause is not found.
+- The kit's extra DRC rules: scripts/drc_extra.sh in the deck's deep mode
+  with three threads did not finish in 2 h 44 min on the route-3 GDS and was
+  stopped; they are unchecked on every layout.
+- Release 1.0 (`signoff run --release`) is not made.
 
 ## Building and testing
 
@@ -106,11 +99,20 @@ floorplan, power grid and global placement, the floorplan and scan target
 check on the placed database and on a deliberately bad input, and the early
 sign-off check on the placed database. `.ci/run` calls it.
 
-`make signoff` builds every stage to the final layout and runs the full
-sign-off (`signoff run signoff/mtd.toml`, both modes, all corners) and the
-project's own checks: the scan shift through every chain, the four-state
-reset simulation, the floorplan and scan target check on the final
-database, and the hand-off views. It takes about three hours from a clean build. `make SIGNOFF_FLAGS=--record signoff` also renews runs/signoff.csv.
+`make -j2 signoff` builds every stage to the final layout and runs, for the
+base revision, the full sign-off (`signoff run signoff/mtd.toml`, both modes,
+all corners) and the project's own checks: the scan shift through every
+chain, the four-state reset simulation, the floorplan and scan target check
+(utilization on the placed database, the rest on the final one), the
+hand-off views (build/mtd/handoff) and the known-risk slacks. Beside it, it
+builds the inhibit revision by ECO on the base's final database
+(mk/inhibit.mk, build/mtd_eco) and runs its sign-off
+(`signoff/mtd_inhibit.toml`), the ECO's cell count, scan shift, reset
+simulation, floorplan check and hand-off views (build/mtd_eco/handoff). The
+results are in build/mtd/checks and build/mtd_eco/checks. It takes about
+four hours from a clean build. `make SIGNOFF_FLAGS=--record -j2 signoff` also
+renews runs/signoff.csv. `make drc_extra` and `make eco_drc_extra` run the
+kit's extra DRC rules on either GDS.
 
 The project needs these tools, as installed on the build machine:
 
