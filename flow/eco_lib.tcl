@@ -84,12 +84,16 @@ proc gate_output {cell} {
   return ""
 }
 
-# Half of the patterns are uniform. In a quarter each variable is 1 with a
-# probability of 1/64 and in the last quarter 0 with that probability, so that
-# wide compares (a 24-bit time of 0, say) are true in many patterns: with
-# uniform patterns alone a function that differs from another only there gave
-# the same signature, and the CPI flag of the inhibit ECO was cut at such a
-# net (equivalence check of the ECO's trial on route-3).
+# The patterns come in 128 groups of 16. In each group every word (a register
+# or port bus, its bits alike) is drawn at one of three densities: each bit 1
+# with a probability of 1/64, 1/2 or 63/64, the density chosen at random for
+# each word and group. A condition such as "valid and header and a 24-bit time
+# of 0" is then true in many patterns of some groups. Uniform patterns alone,
+# and patterns that were sparse or dense in every word at once, never reached
+# it, and the CPI flag of the inhibit ECO was cut at a base net that differs
+# only there (runs/eco-inhibit-1.rst).
+set pattern_groups 128
+
 proc random_bits {count} {
   set value 0
   for {set bit 0} {$bit < $count} {incr bit 30} {
@@ -99,24 +103,38 @@ proc random_bits {count} {
 }
 
 proc free_variable {key} {
-  global variables width
+  global variables width pattern_groups word_levels
   if {![info exists variables($key)]} {
-    set half [expr {$width / 2}]
-    set quarter [expr {$width / 4}]
-    set sparse [expr {(1 << $quarter) - 1}]
-    set dense 0
-    for {set draw 0} {$draw < 6} {incr draw} {
-      set sparse [expr {$sparse & [random_bits $quarter]}]
-      set dense [expr {$dense | [random_bits $quarter]}]
+    set word [regsub -all {\[[0-9]+\]} $key ""]
+    if {![info exists word_levels($word)]} {
+      set levels {}
+      for {set group 0} {$group < $pattern_groups} {incr group} {
+        lappend levels [expr {int(rand() * 3)}]
+      }
+      set word_levels($word) $levels
     }
-    set variables($key) [expr {[random_bits $half] | ($sparse << $half) | ($dense << ($half + $quarter))}]
+    set size [expr {$width / $pattern_groups}]
+    set value 0
+    foreach level $word_levels($word) {
+      set bits [random_bits $size]
+      for {set draw 0} {$draw < 5} {incr draw} {
+        if {$level == 0} {
+          set bits [expr {$bits & [random_bits $size]}]
+        } elseif {$level == 2} {
+          set bits [expr {$bits | [random_bits $size]}]
+        }
+      }
+      set value [expr {($value << $size) | $bits}]
+    }
+    set variables($key) $value
   }
   return $variables($key)
 }
 
 proc reset_signatures {seed} {
-  global variables db_signatures eco_signatures held_ports
+  global variables db_signatures eco_signatures held_ports word_levels
   array unset variables
+  array unset word_levels
   array unset db_signatures
   array unset eco_signatures
   expr {srand($seed)}
