@@ -336,17 +336,21 @@ spare, but hold missed at two of them.
      - +2.457
      - +1.028
 
-Not done yet
-------------
+State of the revision
+---------------------
 
-The following is not yet part of the revision:
+Done since the route-1 trial above: the make rules (mk/inhibit.mk), which
+apply the patches to a copy, synthesize it, run the script on the base's
+final database and run the revision's sign-off configuration
+(signoff/mtd_inhibit.toml: the base's limits, a ``[frozen]`` table against
+the base database with the four new registers and the removed tie cell
+under ``except``); hold repair at the change's endpoints on sign-off's
+parasitics; the cell count (scripts/eco_count.py) and a scan shift through
+the lengthened chains. On the route-6 base the change adds 64 cells.
 
-* the make rule that applies the patches to a copy, synthesizes it and runs
-  the script, and the sign-off configuration of the revision, with the same
-  limits as the base, a ``[frozen]`` table against the base database and the
-  new registers listed under its ``except``
-* hold repair limited to the change's paths, for the two misses above (the
-  script reports them only)
-* the proof of equivalence with the changed RTL, which is the sign-off
-  ``equiv`` check; the script's own comparison is a random simulation
-* a scan shift through the three lengthened chains
+The script's signatures draw each word of the base at its own density in
+each of 128 groups of patterns (flow/eco_lib.tcl). With uniform patterns a
+cut at a base net passed the script's own comparison but failed sign-off's
+``equiv`` on ``u_writer.cpi_inhibit_q``, since the two differed only for a
+valid header word with a time of 0 (runs/eco-inhibit-1.rst, attempts 1 to
+4).

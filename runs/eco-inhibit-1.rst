@@ -272,7 +272,7 @@ failed:
   ``scan_in[4]`` (the copy has no timing ECO, which inserts them): these
   belong to the copy's base, not to the change.
 
-Three attempts on the equivalence miss, each judged by sign-off's ``equiv``:
+Attempts on the equivalence miss, each judged by sign-off's ``equiv``:
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +284,8 @@ Three attempts on the equivalence miss, each judged by sign-off's ``equiv``:
      - cut at base nets of equal signature, uniform random patterns
      - 75 cells; equiv fails on ``u_writer.cpi_inhibit_q_reg``
    * - 2
-     - a quarter of the patterns sparse (each bit 1 with a probability of
-       1/64) and a quarter dense, so that wide compares are true in many
-       patterns (flow/eco_lib.tcl, ``free_variable``)
+     - a quarter of the patterns sparse in every word at once (each bit 1
+       with a probability of 1/64) and a quarter dense
      - equiv still fails on ``u_writer.cpi_inhibit_q_reg``
    * - 3
      - no cut at equal nets: every cone copied down to registers
@@ -294,10 +293,20 @@ Three attempts on the equivalence miss, each judged by sign-off's ``equiv``:
      - on the route-6 base 110 cells and 50 taps, over the limit of 200,
        and ``repair_design`` stopped on a base pin that it may not touch
        (RSZ-3006, ``u_gate_seq.read_gate_q[1]``)
+   * - 4
+     - cut as in 1, with 128 groups of 16 patterns in which each word (a
+       register or port bus) has its own density, 1/64, 1/2 or 63/64,
+       drawn for each group (flow/eco_lib.tcl, ``free_variable``)
+     - on the route-6 base, placed database: 41 cells in the cone copy,
+       4 taps; **equiv passes** (6 of 6 items)
 
-The cause is not found: the cut that differs passes 2,048 patterns of both
-kinds, so it differs in a condition that neither kind reaches, or the edit's
-model of the clock gate's enable differs from sign-off's. The script keeps
-attempt 2's patterns with the cut (attempt 1's structure), which completes
-the database and its other checks, and the inhibit revision is not signed
-off.
+In the trial's netlist the flag's load condition (a time-0 header, or the
+next slot) was cut at base logic that also reads the writer's framed bit
+and the header clock gate's enable. Such a cut differs from the new cone
+only for a valid header word with a 24-bit time of 0, a condition that
+uniform patterns reach with a probability of 2^-26, and patterns that are
+sparse in every word at once miss it too, since the valid and header bits
+are then 0 as well. With a density for each word, groups in which the valid
+and header bits are dense and the time word sparse reach it, and the cut
+is no longer taken. The ECO is run with attempt 4 by ``make signoff_eco``
+(runs/signoff-3.rst).

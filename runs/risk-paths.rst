@@ -116,3 +116,20 @@ Not checked
 
 The figures are of the signoff-2 database. The base revision is rebuilt
 during closure, and ``make risk`` gives its figures.
+
+On the route-6 layout
+---------------------
+
+``make risk`` in ``make signoff`` of run signoff-3 (flow of commit 9ebebdf),
+on the route-6 final database with sign-off's SPEF of it. Worst slack over
+the twelve banks in mode ``func``, in ns, bank in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+In mode ``shift`` the read bus has 36.037 ns of setup slack at the slow
+corner and 0.241 ns of hold slack at the fast one. Every path of the three
+groups meets setup and hold at every corner in both modes. The least margin
+is now the write-data hold of bank 2 at the fast corner, 0.122 ns; the chip
+enable of bank 11, the east end of the south row, has the least setup
+margin of the hold decision, 1.919 ns at the slow corner.

@@ -22,12 +22,11 @@ runs/place-4.png is its placement.
 
 The design is **not signed off**. The base revision's full sign-off on the
 route-6 layout (run signoff-3, flow of commit 9ebebdf, RTL of commit 6a75cda)
-meets setup and hold at every corner in both modes and every electrical,
-physical and logical check, and misses one target: the clock-pin slew at the
-typical corner on 2 of 5,876 pins (256.8 ps against 150), which
-signoff/pending lists with its cause. The inhibit revision is built by ECO on
-that layout, and its netlist fails the equivalence check on one register, so
-it is not signed off either. Release 1.0 is not made.
+ends SIGNOFF OPEN: it meets setup and hold at every corner in both modes and
+every electrical, physical and logical check, and misses one target, the
+clock-pin slew at the typical corner on 2 of 5,876 pins (256.8 ps against
+150), which signoff/pending lists with its cause. The inhibit revision is
+built by ECO on that layout (see its row). Release 1.0 is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -50,7 +49,7 @@ it is not signed off either. Release 1.0 is not made.
 | equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); 24 of 24 runs pass on the netlist | signoff-3 |
 | inhibit revision | signed off | ECO of 75 cells on a copy of the route-3 layout: equivalence fails on `u_writer.cpi_inhibit_q`, and the run `inhibit` fails on its netlist; run on the route-6 base in progress at this commit (runs/eco-inhibit-1.rst) | trials, this commit |
 
-runs/signoff-3.txt has the sign-off verdicts, runs/signoff.csv the recorded
+runs/signoff-3.txt has the sign-off verdicts of the recorded run, runs/signoff.csv the recorded
 figures, and runs/runs.rst the table of runs with a record of each. The
 figures above are of the route-6 layout built by the flow of commit 9ebebdf;
 the commit that carries this README changes no flow stage.
