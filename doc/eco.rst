@@ -346,7 +346,7 @@ final database and run the revision's sign-off configuration
 the base database with the four new registers and the removed tie cell
 under ``except``); hold repair at the change's endpoints on sign-off's
 parasitics; the cell count (scripts/eco_count.py) and a scan shift through
-the lengthened chains. On the route-6 base the change adds 64 cells.
+the lengthened chains. On the route-6 base the change adds 81 cells.
 
 The script's signatures draw each word of the base at its own density in
 each of 128 groups of patterns (flow/eco_lib.tcl). With uniform patterns a

@@ -225,6 +225,16 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 866,459
      - 52.2% placed, 54.3% final
+   * - signoff-3-inhibit (ECO on route-6)
+     - 63a3e56 (patched RTL)
+     - full sign-off of the inhibit revision
+     - +0.234
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 1 antenna net, 0 DRC
+     -
+     -
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are

@@ -77,3 +77,32 @@ utilization there (54.3% against 52% +/- 2), while the specification
 defines utilization on the placed design before the clock tree. The check
 now judges it on the placed database (52.2%, passes) and reports the final
 figure; on the final database everything else passes.
+
+Inhibit revision (signoff-3-inhibit)
+------------------------------------
+
+``make signoff_eco SIGNOFF_FLAGS=--record`` (flow of commit 63a3e56's
+eco_lib.tcl, the word-density signatures): the inhibit ECO on the route-6
+final database, eight threads, 28 minutes, then
+``signoff run signoff/mtd_inhibit.toml`` on seven cores. The ECO added 81
+cells (41 in the cone copy with its 4 registers, 4 taps, the rest from its
+``repair_design`` on the change's nets and antenna diodes), moved none and
+removed the tie cell of ``res_flag``; no hold delay cell was needed at its
+44 endpoints. Sign-off's frozen check counts 52 cells added (it leaves the
+diodes out), 1 removed, 0 moved and 201 nets rerouted. Setup slack +0.234 ns
+at the slow corner, hold +0.082 ns at the fast one.
+
+Passed: equivalence with the patched RTL (6 of 6 items), frozen (ports,
+pins, pin order, outline, clock tree, placement), slack at every corner in
+both modes, electrical, placement, grid, routing, DRC, LVS, macros, IR,
+power, bench and coverage. Failed: **antenna**, one base net::
+
+    fail nets: 1 nets break an antenna rule: net31749 on Metal3 at fanout31749/A (ratio 296.11, at most 200.00)
+
+and **clocks**, the base's own typical-corner slew on
+``u_gate_seq.zero_q[5]``, unchanged by the frozen clock tree. The run
+started before signoff/pending had rows for the inhibit revision, so both
+show as failures rather than open rows; signoff/pending now lists them.
+The ECO's own cell count, scan shift through every chain (829, 828 and 828
+flip-flops on chains 3 to 5), four-state reset simulation and floorplan
+check passed on its database.

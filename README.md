@@ -26,7 +26,11 @@ ends SIGNOFF OPEN: it meets setup and hold at every corner in both modes and
 every electrical, physical and logical check, and misses one target, the
 clock-pin slew at the typical corner on 2 of 5,876 pins (256.8 ps against
 150), which signoff/pending lists with its cause. The inhibit revision is
-built by ECO on that layout (see its row). Release 1.0 is not made.
+built by ECO on that layout; its sign-off (signoff-3-inhibit, SIGNOFF FAIL
+on antenna and clocks, run before signoff/pending had rows for it) proves it
+equivalent to the patched RTL and keeps the base frozen, and misses one
+antenna net that the ECO rerouted, besides the base's clock slew. Release
+1.0 is not made.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,12 +51,14 @@ built by ECO on that layout (see its row). Release 1.0 is not made.
 | static IR drop | 3% per rail (1.5% block budget) | 0.032% (0.379 mV), fed at the assumed chip grid crossings | signoff-3 |
 | DRC, LVS | no marker, no fault | 0 markers over the kit's main rules (extra rules left out, see below); LVS passed | signoff-3 |
 | equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); 24 of 24 runs pass on the netlist | signoff-3 |
-| inhibit revision | signed off | ECO of 75 cells on a copy of the route-3 layout: equivalence fails on `u_writer.cpi_inhibit_q`, and the run `inhibit` fails on its netlist; run on the route-6 base in progress at this commit (runs/eco-inhibit-1.rst) | trials, this commit |
+| inhibit revision | signed off | ECO of 81 cells on the route-6 base (limit 200); equivalence with the patched RTL proved, frozen ports, pins, outline and clock tree kept; **one antenna net** (net31749, ratio 296 against 200) and the base's clock slew open; see signoff-3-inhibit | signoff-3-inhibit |
 
 runs/signoff-3.txt has the sign-off verdicts of the recorded run, runs/signoff.csv the recorded
 figures, and runs/runs.rst the table of runs with a record of each. The
-figures above are of the route-6 layout built by the flow of commit 9ebebdf;
-the commit that carries this README changes no flow stage.
+base figures above are of the route-6 layout built by the flow of commit
+9ebebdf, and the inhibit revision's of the ECO script of commit 5293a4b on
+that layout; later commits change no flow stage or ECO step, only the
+floorplan check's reading of utilization, documents and signoff/pending.
 
 ## What is closed and what is open
 
@@ -79,9 +85,11 @@ Open:
 - Clock-pin slew at the typical corner on two registers that the clock tree
   hung on one distant leaf (signoff/pending, runs/signoff-3.rst). The fix is
   in the clock-tree stage and needs a rerun from there.
-- The inhibit revision: its ECO passes its own random-pattern comparison
-  but fails sign-off's equivalence check on `u_writer.cpi_inhibit_q`; three
-  attempts are recorded in runs/eco-inhibit-1.rst, the cause is not found.
+- The inhibit revision: one base net (net31749) that the ECO rerouted
+  breaks the antenna rule, since the ECO's antenna rounds repair only the
+  change's own nets; the fix is to check and repair every net whose route
+  the ECO changed. Its equivalence miss of the trials is closed
+  (runs/eco-inhibit-1.rst, attempt 4).
 - The kit's extra DRC rules: scripts/drc_extra.sh in the deck's deep mode
   with three threads did not finish in 2 h 44 min on the route-3 GDS and was
   stopped; they are unchecked on every layout.
