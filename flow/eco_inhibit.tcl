@@ -34,6 +34,8 @@ read_changed_netlist $eco_netlist
 note "changed netlist: [array size eco_master] cells, [llength $eco_inputs] input and [llength $eco_outputs] output bits"
 index_base
 set base_chains [scan_chains]
+set base_antenna_nets [block_antenna_nets]
+note "base nets that break the antenna rule before the change: [llength $base_antenna_nets] ([join $base_antenna_nets {, }])"
 
 # registers and outputs whose function changed
 reset_signatures 1

@@ -1338,17 +1338,46 @@ proc antenna_nets {names} {
   return $nets
 }
 
+# signal nets of the whole block that break the antenna rule
+proc block_antenna_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[check_antennas -net [$net getName]] > 0} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# the changed nets that break the rule, and every base net that breaks it now
+# but did not in the base (base_antenna_nets, read before the change): the
+# incremental router also reroutes base nets beside the change
+proc change_antenna_nets {names} {
+  global base_antenna_nets
+  set nets [antenna_nets $names]
+  foreach name [block_antenna_nets] {
+    if {[lsearch -exact $base_antenna_nets $name] < 0 && [lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
 # antennas on the changed nets
 # repair_antennas works on every net, and on a base that is not clean it adds
-# diodes far beyond the change. A changed net that breaks the rule gets a
-# diode beside each of its loads instead, and is routed again. The router can
-# reroute other changed nets on the way, so every changed net is checked
-# again after each round.
+# diodes far beyond the change. A changed net, or a base net that the
+# incremental route left breaking the rule, gets a diode beside each of its
+# loads instead, and is routed again. The router can reroute other nets on
+# the way, so the whole block is checked again after each round.
 proc repair_change_antennas {names diode_master stage} {
   global block db antenna_route_rounds
   for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
-    set nets [antenna_nets $names]
-    note "$stage, antenna round $round: changed nets that break the rule: [llength $nets] ([join $nets {, }])"
+    set nets [change_antenna_nets $names]
+    note "$stage, antenna round $round: changed or rerouted nets that break the rule: [llength $nets] ([join $nets {, }])"
     if {[llength $nets] == 0} {
       return
     }
@@ -1375,8 +1404,8 @@ proc repair_change_antennas {names diode_master stage} {
     reroute $nets drc_antennas.rpt
     note "$stage, antenna round $round: [llength $placed] diodes added"
   }
-  set left [antenna_nets $names]
-  note "$stage: changed nets still breaking the antenna rule: [llength $left] ([join $left {, }])"
+  set left [change_antenna_nets $names]
+  note "$stage: changed or rerouted nets still breaking the antenna rule: [llength $left] ([join $left {, }])"
 }
 
 proc new_diode_name {} {
