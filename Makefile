@@ -21,7 +21,7 @@ FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/rep
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
-.PHONY: final handoff reset_sim risk signoff signoff_base signoff_eco drc_extra
+.PHONY: final handoff reset_sim risk signoff signoff_base signoff_eco drc_extra drc_extra_bad
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -195,6 +195,22 @@ risk: $(BUILD)/final/mtd.odb
 # layout, not in the sign-off target
 drc_extra: $(BUILD)/final/mtd.odb
 	scripts/drc_extra.sh $(BUILD)/final/mtd.gds $(BUILD)/drc_extra
+
+# the same check on the layout of tests/cases/drc_extra_bad.py in two windows, which must fail
+# with exactly its markers
+drc_extra_bad:
+	@mkdir -p $(BUILD)/drc_extra_bad
+	$${PYTHON_EXE:-python3} tests/cases/drc_extra_bad.py $(BUILD)/drc_extra_bad/bad.gds
+	@if DRC_WINDOWS=2 scripts/drc_extra.sh $(BUILD)/drc_extra_bad/bad.gds $(BUILD)/drc_extra_bad drc_extra_bad \
+	    > $(BUILD)/drc_extra_bad/check.log 2>&1; then \
+	  cat $(BUILD)/drc_extra_bad/check.log; echo "drc extra: passed a bad input"; exit 1; \
+	fi
+	@for expected in "M1.d 2" "M1Fil.b 1" "Slt.c.M1 1"; do \
+	  set -- $$expected; \
+	  awk -v rule=$$1 -v count=$$2 '$$1 == rule && $$2 == count {found = 1} END {exit !found}' \
+	    $(BUILD)/drc_extra_bad/summary.txt || { cat $(BUILD)/drc_extra_bad/check.log; echo "drc extra: not $$2 $$1 markers on the bad input"; exit 1; }; \
+	done
+	@grep "^FAIL  drc extra: 4 markers" $(BUILD)/drc_extra_bad/summary.txt
 
 # four-state reset simulation of the final netlist, and on tests/cases/reset_sim_state_unreset.sed,
 # which must fail
