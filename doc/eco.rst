@@ -232,9 +232,14 @@ are set ``PLACED`` again and compared with their old places and sizes.
 The route is incremental. ``global_route -start_incremental`` is called before
 the first edit. After placement the wires of every net that gained or lost a
 pin are removed with ``odb::dbWire_destroy``, and ``global_route
--end_incremental`` and ``detailed_route`` route them again. Antennas are then
-checked on those nets. ``repair_antennas`` is not used, because it works on
-every net of the block. A changed net that breaks the rule gets an
+-end_incremental`` and ``detailed_route`` route them again. The detailed
+router also rips up and reroutes base nets beside the change, and on the
+route-6 base one of them (``net31749``) left the ECO over the antenna ratio
+(296 against 200) while the base had passed. Antennas are therefore checked
+on the changed nets and on the whole block, against the list of nets that
+already broke the rule in the base before the change. ``repair_antennas`` is
+not used, because it works on every net of the block. A changed net, or a
+base net that breaks the rule only after the change, gets an
 ``sg13g2_antennanp`` beside each of its loads, placed with the other cells
 locked, and is routed again in a second incremental round. Fill is then
 placed again, and the database is written to

@@ -326,6 +326,14 @@ against the read registers beside them and the port registers against the
 mean arrival that the port budgets count from. The kit's fanout limit of 8
 holds on the tree as on data nets.
 
+Sink clustering leaves a few clock pins on leaves far from them, mostly
+registers placed beside a distant bank or lane (``u_gate_seq.zero_q``, the
+lanes' hold registers). In run signoff-3 two of them, on one leaf 1.2 mm
+away, reached 256.8 ps of clock-pin slew at the typical corner against the
+limit of 150 ps. After the tree is built, every clock pin whose driver stands
+more than 400 um away therefore gets a leaf buffer (``sg13g2_buf_4``) beside
+it, shared by such pins of one net within the cluster diameter of 60 um.
+
 The placement estimate of the clock wires is pessimistic. In run cts-1 the
 ``clk_core`` registers arrived between 4.05 and 4.91 ns at the slow corner,
 and the same tree read 2.43 to 3.27 ns once routed and extracted (route-1),
