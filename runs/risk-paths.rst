@@ -114,22 +114,65 @@ bank's write data (``FAIL  bank 0 write data: no max path is timed``).
 Not checked
 -----------
 
-The figures are of the signoff-2 database. The base revision is rebuilt
-during closure, and ``make risk`` gives its figures.
+The first table is of the signoff-2 database, the last of route-7.
+``make risk`` is not run on the inhibit revision's database.
 
-On the route-6 layout
+On the route-7 layout
 ---------------------
 
-``make risk`` in ``make signoff`` of run signoff-3 (flow of commit 9ebebdf),
-on the route-6 final database with sign-off's SPEF of it. Worst slack over
-the twelve banks in mode ``func``, in ns, bank in parentheses:
+``make risk`` in ``make signoff`` on the route-7 final database (flow of
+commit 1fcf85a), with sign-off's SPEF of it. Worst slack over the twelve
+banks in mode ``func``, in ns, bank in parentheses:
 
 .. list-table::
    :header-rows: 1
 
-In mode ``shift`` the read bus has 36.037 ns of setup slack at the slow
-corner and 0.241 ns of hold slack at the fast one. Every path of the three
-groups meets setup and hold at every corner in both modes. The least margin
-is now the write-data hold of bank 2 at the fast corner, 0.122 ns; the chip
-enable of bank 11, the east end of the south row, has the least setup
-margin of the hold decision, 1.919 ns at the slow corner.
+   * - path
+     - setup slow
+     - hold slow
+     - setup typical
+     - hold typical
+     - setup fast
+     - hold fast
+   * - hold decision to chip enable
+     - 2.107 (11)
+     - 0.614 (6)
+     - 5.146 (11)
+     - 0.318 (2)
+     - 6.839 (11)
+     - 0.143 (2)
+   * - hold decision to address
+     - 2.391 (11)
+     - 0.731 (2)
+     - 5.244 (11)
+     - 0.414 (2)
+     - 6.828 (11)
+     - 0.232 (2)
+   * - read bus to operand store
+     - 6.005 (6)
+     - 0.697 (10)
+     - 7.465 (6)
+     - 0.405 (10)
+     - 8.256 (6)
+     - 0.243 (8)
+   * - write data into the bank
+     - 5.595 (11)
+     - 0.362 (2)
+     - 7.119 (11)
+     - 0.194 (2)
+     - 7.992 (11)
+     - 0.099 (2)
+
+In mode ``shift`` the read bus has 36.005 ns of setup slack at the slow
+corner and 0.243 ns of hold slack at the fast one; the bank controls and
+write data have no check in shift, as above. Every path of the three groups
+meets setup and hold at every corner in both modes. The least margin is the
+write-data hold of bank 2 at the fast corner, 0.099 ns, above the 0.08 ns
+hold margin to which the timing ECO repairs. The chip enable of bank 11, the
+east end of the south row, has the least setup margin of the hold decision,
+2.107 ns at the slow corner.
+
+The port registers of ``clk_core`` arrive between 4.639 and 4.786 ns at the
+slow corner (mean over all registers 4.636 ns), 2.900 to 2.992 ns at the
+typical and 1.974 to 2.033 ns at the fast corner; those of ``clk_fabric``
+between 0.706 and 0.962 ns at the slow corner (mean 0.737 ns).

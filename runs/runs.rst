@@ -235,6 +235,36 @@ sign-off's extraction (run correlation-1).
      - 1 antenna net, 0 DRC
      -
      -
+   * - route-7, global
+     - 1fcf85a (RTL 6a75cda)
+     - global route, lone-sink leaf buffers after the tree
+     - -0.321
+     - -0.969
+     - +0.100 (slow +0.262)
+     - 0
+     -
+     -
+     -
+   * - route-7, detailed
+     - 1fcf85a (RTL 6a75cda)
+     - detailed route, sign-off's extraction
+     - +0.134
+     - 0
+     - +0.028 (slow +0.188)
+     - 0
+     - 0 router violations
+     -
+     -
+   * - signoff-4 (route-7, two ECO rounds)
+     - 1fcf85a (RTL 6a75cda)
+     - full sign-off, SIGNOFF PASS
+     - +0.134
+     - 0
+     - met at every corner (+0.083)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 867,247
+     - 52.2% placed, 54.4% final
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -252,5 +282,6 @@ at global route and a timing ECO* (route-2.rst), *First full sign-off*
 on the data-flow placement* (route-3.rst), *Static IR drop fed at the chip
 grid's crossings* (ir-sources.rst), *Known risk paths* (risk-paths.rst), *Electrical misses
 fixed in the stages that make them* (route-4.rst, runs route-4 to route-6),
-*Third full sign-off, on the route-6 layout* (signoff-3.rst) and *First runs
-of the inhibit ECO* (eco-inhibit-1.rst).
+*Third full sign-off, on the route-6 layout* (signoff-3.rst), *First runs
+of the inhibit ECO* (eco-inhibit-1.rst) and *Clock-pin slew at lone sinks,
+route-7* (route-7.rst, with sign-off run signoff-4).
