@@ -351,7 +351,12 @@ final database and run the revision's sign-off configuration
 the base database with the four new registers and the removed tie cell
 under ``except``); hold repair at the change's endpoints on sign-off's
 parasitics; the cell count (scripts/eco_count.py) and a scan shift through
-the lengthened chains. On the route-6 base the change adds 81 cells.
+the lengthened chains. On the route-6 base the change added 81 cells. On
+the route-7 base it adds 67 (41 in the cone copy with its 4 registers, 4
+taps, 7 buffers from ``repair_design`` and 15 diodes), removes the tie cell
+of ``res_flag`` and moves none. Its first antenna round found four base
+nets beside the change that the router had rerouted over the ratio, besides
+two changed nets, and the second found none.
 
 The script's signatures draw each word of the base at its own density in
 each of 128 groups of patterns (flow/eco_lib.tcl). With uniform patterns a
