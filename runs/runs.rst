@@ -265,6 +265,26 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 867,247
      - 52.2% placed, 54.4% final
+   * - signoff-4-inhibit (ECO on route-7)
+     - 1fcf85a (patched RTL)
+     - full sign-off of the inhibit revision, SIGNOFF PASS
+     - +0.133
+     - 0
+     - met at every corner (+0.083)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 867,985
+     -
+   * - release 1.0 (route-7 and its ECO)
+     - 6364983 (build inputs of 1fcf85a)
+     - ``make -j2 signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS for both
+     - +0.134 / +0.133
+     - 0
+     - met at every corner (+0.083)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 867,247 / 867,985
+     - 52.2% placed, 54.4% final
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -283,5 +303,9 @@ on the data-flow placement* (route-3.rst), *Static IR drop fed at the chip
 grid's crossings* (ir-sources.rst), *Known risk paths* (risk-paths.rst), *Electrical misses
 fixed in the stages that make them* (route-4.rst, runs route-4 to route-6),
 *Third full sign-off, on the route-6 layout* (signoff-3.rst), *First runs
-of the inhibit ECO* (eco-inhibit-1.rst) and *Clock-pin slew at lone sinks,
-route-7* (route-7.rst, with sign-off run signoff-4).
+of the inhibit ECO* (eco-inhibit-1.rst), *Clock-pin slew at lone sinks,
+route-7* (route-7.rst, with sign-off run signoff-4) and *The kit's extra
+DRC rules in strips* (drc-extra-1.rst).
+
+Release 1.0 is commit 6364983 (tag ``release-1.0``), whose release run
+(runs/release-1.0.txt) signed off both revisions with the release bars.

@@ -99,6 +99,22 @@ class Placements:
         return self.cache[key]
 
 
+# A variant named by number (a cell that the clip cut, in one context) is placed by the
+# references that the report keeps, since it has no orientation to match.
+def marker_placements(results, cell, placements):
+    variant = cell.variant()
+    if not variant.isdigit():
+        return placements.of(cell.name(), variant)
+    found = []
+    for reference in cell.each_reference():
+        parent = results.cell_by_id(reference.parent_cell_id)
+        for trans in marker_placements(results, parent, placements):
+            found.append(trans * reference.trans)
+    if not found:
+        sys.exit(f"no reference of {cell.name()} ({variant}) in the report")
+    return found
+
+
 def shape_of(value):
     for kind in ("box", "polygon", "edge_pair", "edge", "path"):
         if getattr(value, f"is_{kind}")():
@@ -136,7 +152,7 @@ def merge(folder, report, seconds):
             shapes = [shape for shape in shapes if shape is not None]
             if not shapes:
                 sys.exit(f"a {category.name()} marker in {window['name']} has no geometry")
-            for trans in placements.of(cell.name(), cell.variant()):
+            for trans in marker_placements(results, cell, placements):
                 placed = [shape.transformed(trans) for shape in shapes]
                 box = db.DBox()
                 for shape in placed:

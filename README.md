@@ -10,90 +10,95 @@ multiply-accumulate lanes. Samples come in on the north edge, 16-bit
 magnitudes with gate and bin tags leave on the south edge, and a 32-bit
 AHB-Lite port on the west edge controls it.
 
-![routed layout](runs/route-6.png)
+![routed layout](runs/route-7.png)
 
-The routed layout of run route-6 (flow of commit 9ebebdf): the two SRAM rows
+The routed layout of run route-7 (flow of commit 1fcf85a): the two SRAM rows
 along the north and south edges with their pins facing the spine, the read
 registers in a band along every bank's pin edge, the datapath between the
 coefficient pairs, the solver and the control at the west end.
-runs/place-4.png is its placement.
+runs/place-4.png is its placement, which route-6 and route-7 share.
 
 ## Targets and results
 
-The design is **not signed off**. The base revision's full sign-off on the
-route-6 layout (run signoff-3, flow of commit 9ebebdf, RTL of commit 6a75cda)
-ends SIGNOFF OPEN: it meets setup and hold at every corner in both modes and
-every electrical, physical and logical check, and misses one target, the
-clock-pin slew at the typical corner on 2 of 5,876 pins (256.8 ps against
-150), which signoff/pending lists with its cause. The inhibit revision is
-built by ECO on that layout; its sign-off (signoff-3-inhibit, SIGNOFF FAIL
-on antenna and clocks, run before signoff/pending had rows for it) proves it
-equivalent to the patched RTL and keeps the base frozen, and misses one
-antenna net that the ECO rerouted, besides the base's clock slew. Release
-1.0 is not made.
+The base revision `mtd` is **signed off**: its full sign-off on the route-7
+layout (run signoff-4, flow of commit 1fcf85a, RTL of commit 6a75cda) ends
+SIGNOFF PASS with every check passed, and the project's own checks pass on
+the same database. The inhibit revision, built by ECO on that layout, is
+**signed off** too: its sign-off (run signoff-4-inhibit) ends SIGNOFF PASS,
+with the ECO database proved equal to the patched RTL and the base frozen,
+and its own checks pass. Both verdicts stand in the release run below.
 
-| target | specification | measured | run |
+| target | specification | base `mtd` (signoff-4) | inhibit revision (signoff-4-inhibit) |
 |---|---|---|---|
-| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | +0.230 ns (typical +3.812, fast +4.714) | signoff-3 |
-| hold, slow, typical and fast corners, func and shift | slack >= 0 | +0.216, +0.134, +0.082 ns | signoff-3 |
-| scan shift at 25 MHz | slack >= 0 | setup +1.340 ns slow, hold +0.082 ns fast | signoff-3 |
-| port registers against the mean clock arrival | within 500 ps (with macros) | 483.0 ps | signoff-3 |
-| clock-pin slew, typical corner | at most 150 ps | **256.8 ps on 2 of 5,876 pins** (`u_gate_seq.zero_q[5]`, `zero_q[4]`) | signoff-3 |
-| slew, capacitance, fanout (Liberty) | no miss | none | signoff-3 |
-| scan | eight chains, one clock each | 87 + 7 x 826 to 827 flip-flops; own shift simulation passes every chain on the final netlist | signoff-3 |
-| reset | no control output unknown after reset | own four-state simulation passes on the final netlist, fails on a netlist with one unreset state bit | signoff-3 |
-| throughput | at most 48 cycles a gate | 48 | bench `workload` |
-| size | about 31,000 cells | 32,160 logic cells at `LANES` = 4 | sign-off `size` |
-| utilization | 52% (placed, before the clock tree) | 52.2% on the placed database; 54.3% on the final layout with tree and repairs | signoff-3 |
-| outline | about 3.5:1 | core 4,220.16 x 1,273.86 um (3.31:1, reason in the specification's Floorplan section), die 4,229.76 x 1,281.42 um, 5.420 mm2 | signoff-3 |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5; 0 router violations | signoff-3 |
-| antennas | none | 0 nets | signoff-3 |
-| static IR drop | 3% per rail (1.5% block budget) | 0.032% (0.379 mV), fed at the assumed chip grid crossings | signoff-3 |
-| DRC, LVS | no marker, no fault | 0 markers over the kit's main rules (extra rules left out, see below); LVS passed | signoff-3 |
-| equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); 24 of 24 runs pass on the netlist | signoff-3 |
-| inhibit revision | signed off | ECO of 81 cells on the route-6 base (limit 200); equivalence with the patched RTL proved, frozen ports, pins, outline and clock tree kept; **one antenna net** (net31749, ratio 296 against 200) and the base's clock slew open; see signoff-3-inhibit | signoff-3-inhibit |
+| `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | +0.134 ns (typical +3.834, fast +4.787) | +0.133 ns (typical +3.834, fast +4.788) |
+| hold, slow, typical and fast corners, func and shift | slack >= 0 | +0.218, +0.138, +0.083 ns | +0.218, +0.138, +0.083 ns |
+| scan shift at 25 MHz | slack >= 0 | setup +1.297 ns slow, hold +0.083 ns fast | setup +1.297 ns slow, hold +0.083 ns fast |
+| port registers against the mean clock arrival | within 500 ps (with macros) | 465.0 ps | 464.9 ps |
+| clock-pin slew, typical corner | at most 150 ps | 98.1 ps | 98.1 ps (the base tree, frozen) |
+| slew, capacitance, fanout (Liberty) | no miss | none | none |
+| scan | eight chains, one clock each | 87 + 7 x 827 flip-flops; own shift simulation passes every chain on the final netlist | 87 + 827 to 829; own shift simulation passes every chain |
+| reset | no control output unknown after reset | own four-state simulation passes on the final netlist, fails on a netlist with one unreset state bit | own four-state simulation passes on the revised netlist |
+| throughput | at most 48 cycles a gate | 48 (bench `workload`) | 48 |
+| size | about 31,000 cells | 32,160 logic cells at `LANES` = 4 | 32,195 logic cells |
+| utilization | 52% (placed, before the clock tree) | 52.2% on the placed database; 54.4% on the final layout with tree and repairs | base's placement |
+| outline | about 3.5:1 | core 4,220.16 x 1,273.86 um (3.31:1, reason in the specification's Floorplan section), die 4,229.76 x 1,281.42 um, 5.420 mm2 | frozen, kept |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5; 0 router violations | 0 router violations; 161 nets rerouted |
+| antennas | none | 0 nets | 0 nets |
+| static IR drop | 3% per rail (1.5% block budget) | 0.031% (0.377 mV), fed at the assumed chip grid crossings | 0.032% (0.378 mV) |
+| power (workload) | | 14.5 mW | 14.5 mW |
+| DRC, LVS | no marker, no fault | 0 markers over the kit's main rules (extra rules: see below); LVS passed | 0 markers over the kit's main rules; LVS passed |
+| equivalence, gate-level simulation | proved, passing | RTL to netlist proved (scan_en = 0); 24 of 24 runs pass on the netlist | ECO database proved equal to the patched RTL; 24 of 24 runs of the patched bench pass on the netlist |
+| ECO size | at most 200 cells added or moved | | 67 added (52 without diodes, as sign-off counts), 1 removed, 0 moved; macros, pins, outline and clock tree frozen |
 
-runs/signoff-3.txt has the sign-off verdicts of the recorded run, runs/signoff.csv the recorded
-figures, and runs/runs.rst the table of runs with a record of each. The
-base figures above are of the route-6 layout built by the flow of commit
-9ebebdf, and the inhibit revision's of the ECO script of commit 5293a4b on
-that layout; later commits change no flow stage or ECO step, only the
-floorplan check's reading of utilization, documents and signoff/pending.
+runs/signoff-4.txt and runs/signoff-4-inhibit.txt have the sign-off verdicts of the two
+runs, runs/signoff.csv the recorded figures, and runs/runs.rst the table of
+runs with a record of each.
+
+**Release 1.0** is commit 6364983 (tag `release-1.0`): `make -j2 signoff
+SIGNOFF_FLAGS=--release` from that commit ended SIGNOFF PASS with the
+release bars for both `signoff/mtd.toml` and `signoff/mtd_inhibit.toml`, and
+every project check of both revisions passed (runs/release-1.0.txt). Its
+build inputs are those of commit 1fcf85a, so the figures above are the
+release's. Later commits change documents, run records and the extra-DRC
+script only.
 
 ## What is closed and what is open
 
 Closed:
 
-- Setup, hold and the electrical checks on the new layout (runs/route-4.rst,
-  runs/signoff-3.rst). The timing ECO's `repair_design` made buffers without
-  wires on the routed database (a buf_1 for 16 and then 41 loads, setup
-  -0.722 and -1.209 ns); it is gone, and slew, capacitance and fanout are
-  repaired before routing, including once more after the global-route
-  antenna diodes, followed by setup repair by sizing and hold repair.
-- Correlation: the flow's routed timing is sign-off's (run correlation-1).
-- Placement by data flow (runs/place-2.rst, place-1.png to place-4.png).
-- The pattern-time compare is registered (commit 6a75cda; design review
-  row C1).
-- IR drop at the chip grid's crossings, known-risk slack script (`make
-  risk`), hand-off at slow, typical and fast with a pin-order check, and
-  integration notes with the pin table (doc/integration.rst).
-- `make signoff` runs both revisions' sign-off and own checks (`make -j2
-  signoff` runs them side by side).
+- Clock-pin slew: after the tree, a leaf buffer beside every clock pin that
+  stands over 400 um from its driver (runs/route-7.rst, three attempts).
+- The inhibit ECO's antennas: the antenna rounds check the whole block
+  against the base's own list and repair the base nets that the incremental
+  route rerouted over the ratio (four on the route-7 base).
+- Setup, hold and the electrical checks (runs/route-4.rst,
+  runs/signoff-3.rst, runs/route-7.rst); correlation of the flow's routed
+  timing with sign-off's (run correlation-1); placement by data flow
+  (runs/place-2.rst); the registered pattern-time compare (commit 6a75cda;
+  design review row C1).
+- IR drop at the chip grid's crossings, known-risk slacks on route-7 (`make
+  risk`, runs/risk-paths.rst), hand-off at slow, typical and fast with a
+  pin-order check, and integration notes with the pin table
+  (doc/integration.rst).
 
 Open:
 
-- Clock-pin slew at the typical corner on two registers that the clock tree
-  hung on one distant leaf (signoff/pending, runs/signoff-3.rst). The fix is
-  in the clock-tree stage and needs a rerun from there.
-- The inhibit revision: one base net (net31749) that the ECO rerouted
-  breaks the antenna rule, since the ECO's antenna rounds repair only the
-  change's own nets; the fix is to check and repair every net whose route
-  the ECO changed. Its equivalence miss of the trials is closed
-  (runs/eco-inhibit-1.rst, attempt 4).
-- The kit's extra DRC rules: scripts/drc_extra.sh in the deck's deep mode
-  with three threads did not finish in 2 h 44 min on the route-3 GDS and was
-  stopped; they are unchecked on every layout.
-- Release 1.0 (`signoff run --release`) is not made.
+Nothing of the sign-off is open: signoff/pending is empty. What sign-off
+leaves out, and what stays a known weakness:
+
+- The kit's extra DRC rules, which sign-off does not run on a release of
+  this size, ran once on each revision's final GDS in eight vertical strips
+  (runs/drc-extra-1.rst). Metal density was not checked, since the block
+  carries no fill; doc/integration.rst gives what the chip must add and run.
+- Sign-off's `rtl` check proves 20,771 of 21,043 compare points, and the
+  other 272 (lane product registers) rest on 20,000 random cycles.
+- Four mutants survive within the bars; runs/mutants.rst gives for each the
+  reason that no test at the ports can see it (a reasoned case, not a
+  proof).
+- The core is 3.31:1 against the requirement's "about 3.5:1"; the
+  specification's Floorplan section gives the reason.
+- The inhibit ECO's block-wide antenna check runs `check_antennas` net by
+  net and takes about 12 minutes a round, so the ECO took 51 minutes.
 
 ## Building and testing
 
@@ -116,10 +121,15 @@ builds the inhibit revision by ECO on the base's final database
 (mk/inhibit.mk, build/mtd_eco) and runs its sign-off
 (`signoff/mtd_inhibit.toml`), the ECO's cell count, scan shift, reset
 simulation, floorplan check and hand-off views (build/mtd_eco/handoff). The
-results are in build/mtd/checks and build/mtd_eco/checks. It takes about
-four hours from a clean build. `make SIGNOFF_FLAGS=--record -j2 signoff` also
-renews runs/signoff.csv. `make drc_extra` and `make eco_drc_extra` run the
-kit's extra DRC rules on either GDS.
+results are in build/mtd/checks and build/mtd_eco/checks. From an empty
+build/ it took 2 h 20 min on 15 cores in this session (placement 17 min,
+clock tree to final layout 38 min, the ECO 51 min beside the base's
+sign-off, then the inhibit revision's sign-off). `make SIGNOFF_FLAGS=--record
+-j2 signoff` also renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release`
+applies the release bars. `make drc_extra` and `make eco_drc_extra` run the
+kit's extra DRC rules on either GDS in vertical strips side by side
+(`DRC_JOBS`, `DRC_WINDOWS`), and `make drc_extra_bad` shows that check
+failing on a generated layout with four known markers.
 
 The project needs these tools, as installed on the build machine:
 
