@@ -16,9 +16,10 @@ placement of that cell in the strip. A strip whose run fails, times out or
 does not print the deck's completion line fails the check. Rules that reach
 further than the halo (pads, LBE, MIM area, seal ring) can only fire on
 layers that the block does not draw, and the summary says so for each.
-The summaries are in runs/drc-extra-1-base.txt and
-runs/drc-extra-1-inhibit.txt. ``make drc_extra_bad`` runs the check on a generated layout with four known
+``make drc_extra_bad`` runs the check on a generated layout with four known
 markers, one of them across a strip edge, and it fails with exactly those.
+The summaries of the two runs below are in runs/drc-extra-1-base.txt and
+runs/drc-extra-1-inhibit.txt.
 
 Results
 -------

@@ -68,6 +68,9 @@ Closed:
 
 - Clock-pin slew: after the tree, a leaf buffer beside every clock pin that
   stands over 400 um from its driver (runs/route-7.rst, three attempts).
+- Release 1.0 with the release bars for both revisions
+  (runs/release-1.0.txt), and the kit's extra DRC rules on both GDS in
+  strips, 0 markers (runs/drc-extra-1.rst).
 - The inhibit ECO's antennas: the antenna rounds check the whole block
   against the base's own list and repair the base nets that the incremental
   route rerouted over the ratio (four on the route-7 base).
@@ -86,10 +89,10 @@ Open:
 Nothing of the sign-off is open: signoff/pending is empty. What sign-off
 leaves out, and what stays a known weakness:
 
-- The kit's extra DRC rules, which sign-off does not run on a release of
-  this size, ran once on each revision's final GDS in eight vertical strips
-  (runs/drc-extra-1.rst). Metal density was not checked, since the block
-  carries no fill; doc/integration.rst gives what the chip must add and run.
+- Metal density was not checked, since the block carries no fill; the
+  kit's extra rules ran in strips outside sign-off, which leaves them out at
+  this size (runs/drc-extra-1.rst). doc/integration.rst gives what the chip
+  must add and run.
 - Sign-off's `rtl` check proves 20,771 of 21,043 compare points, and the
   other 272 (lane product registers) rest on 20,000 random cycles.
 - Four mutants survive within the bars; runs/mutants.rst gives for each the
