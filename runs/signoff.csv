@@ -14,16 +14,16 @@ mtd,synth_cells,32233
 mtd,timed_endpoints,32648
 mtd,wire_length_um,3.81767e+06
 mtd_inhibit,bench_gate_cycles,48
-mtd_inhibit,cell_area_um2,867985
+mtd_inhibit,cell_area_um2,846799
 mtd_inhibit,core_area_um2,5.37589e+06
 mtd_inhibit,die_area_um2,5.4201e+06
-mtd_inhibit,excepted_endpoints,9634
+mtd_inhibit,excepted_endpoints,9746
 mtd_inhibit,exceptions,10
-mtd_inhibit,hold_slack_ns,0.082894
+mtd_inhibit,hold_slack_ns,0.086593
 mtd_inhibit,max_delays_ns,10
 mtd_inhibit,period_ns,10
-mtd_inhibit,power_mw,14.5451
-mtd_inhibit,setup_slack_ns,0.133458
+mtd_inhibit,power_mw,13.6087
+mtd_inhibit,setup_slack_ns,0.057
 mtd_inhibit,synth_cells,32267
-mtd_inhibit,timed_endpoints,32486
-mtd_inhibit,wire_length_um,3.89166e+06
+mtd_inhibit,timed_endpoints,32674
+mtd_inhibit,wire_length_um,3.82742e+06
