@@ -326,6 +326,17 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 846,011
      - 52.2% placed, 54.0% final
+   * - release-1.1 (clean checkout, both revisions), release bars
+     - a412054 (RTL 6a75cda)
+     - full sign-off of both revisions from an empty build/, SIGNOFF PASS
+       for both (runs/release-1.1.txt)
+     - +0.059 (inhibit +0.057)
+     - 0
+     - met at every corner (+0.087)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 846,011 (inhibit 846,799)
+     - 52.2% placed, 54.0% final
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -351,4 +362,6 @@ clock structure* (cts-2.rst) and *Route-8: the release 1.1 clock structure
 to sign-off* (route-8.rst).
 
 Release 1.0 is commit 6364983, whose release run (runs/release-1.0.txt)
-signed off both revisions with the release bars.
+signed off both revisions with the release bars. Release 1.1 is commit
+a412054, whose release run (runs/release-1.1.txt) did the same from a clean
+checkout.

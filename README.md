@@ -21,32 +21,28 @@ runs/route-7.png is the layout of release 1.0.
 
 ## Releases and what is signed off
 
+- **Release 1.1** is commit a412054 and is **the hand-off**: `make -j2
+  signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit,
+  with an empty build/, built both revisions to GDS and ended SIGNOFF PASS
+  with the release bars for both, every project check passing (run
+  release-1.1, runs/release-1.1.txt: 2 h 35 min on 15 cores). Its figures
+  equal those of runs signoff-5 and signoff-5-inhibit to the last digit
+  shown. Release 1.1 is the clock structure designed from the floorplan
+  (issue 14); three of its six clock targets are missed and listed under
+  *Open*. Later commits change documents, run records and a trial that the
+  flow runs only where `CLOCK_WINDOW` is set.
 - **Release 1.0** is commit 6364983. `make -j2 signoff
   SIGNOFF_FLAGS=--release` from that commit ended SIGNOFF PASS with the
-  release bars for both revisions (runs/release-1.0.txt). It stays the
-  hand-off until release 1.1 is signed off for both revisions. (The tag
-  `release-1.0` that an earlier README named is not in the repository; the
-  commit is the release.)
-- **Release 1.1** (issue 14: the clock structure designed from the
-  floorplan) is the flow of commit 1ea25fb; later commits change documents
-  and run records only. Its base revision `mtd` is **signed off**:
-  `make -j2 signoff SIGNOFF_FLAGS=--release` ended SIGNOFF PASS with the
-  release bars and every project check passing (run signoff-5,
-  runs/signoff-5.txt). That run started from a clean checkout of commit
-  b17f2ef with an empty build/; after its first timing ECO left a trunk net
-  open and its first sign-off found the trunk cells' supply pins on no net,
-  the stages from the timing ECO on, and then from the final stage on, were
-  run again in the same build folder with commits 197c6a2 and 1ea25fb, the
-  only files changed being flow/timing_eco.tcl and flow/final.tcl
-  (runs/route-8.rst). The inhibit revision on the new base: see the table
-  and *Open* below: it passes every check but the record of its figures.
+  release bars for both revisions (runs/release-1.0.txt). It stays
+  buildable from its commit. (The tag `release-1.0` that an earlier README
+  named is not in the repository; the commit is the release.)
 
 ## Targets and results
 
 Clock figures of the two releases, base revision, mode `func`, sign-off's
-parasitics:
+parasitics (release 1.1: run release-1.1, equal to signoff-5):
 
-| figure | release 1.0 (signoff-4) | release 1.1 target | release 1.1 (signoff-5) |
+| figure | release 1.0 (signoff-4) | release 1.1 target | release 1.1 (release-1.1) |
 |---|---|---|---|
 | mean `clk_core` insertion delay, slow corner | 4.636 ns | at most 3.0 ns | **2.490 ns** |
 | slow-minus-fast mean insertion delay | 2.65 ns | at most 1.7 ns | **1.40 ns** (2.490 - 1.092) |
@@ -57,9 +53,10 @@ parasitics:
 | trunk delay to the taps, slow (budget) | | 1.9 ns | 1.01 to 1.45 ns (`make risk`) |
 | deepest local tree, slow (budget) | | 1.1 ns | about 1.8 ns on global routes, **missed** (runs/cts-2.rst) |
 
-Requirement targets, base revision (release 1.1 candidate beside release 1.0):
+Requirement targets, base revision (release 1.1 beside release 1.0; the
+release 1.1 figures are run release-1.1's, equal to signoff-5's):
 
-| target | specification | release 1.0 (signoff-4) | release 1.1 base (signoff-5) |
+| target | specification | release 1.0 (signoff-4) | release 1.1 base (release-1.1) |
 |---|---|---|---|
 | `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | +0.134 ns | +0.059 ns (typical +3.764, fast +4.910) |
 | hold, slow, typical and fast corners, func and shift | slack >= 0 | +0.218, +0.138, +0.083 ns | +0.286, +0.164, +0.087 ns |
@@ -98,7 +95,14 @@ Closed:
   trunk; trial trees recorded (runs/cts-2.rst), the routed run and its fixes
   (runs/route-8.rst), specification's Clock tree section, design review rows
   K1 to K6.
-- Base revision of release 1.1 signed off with the release bars (signoff-5).
+- Release 1.1 (commit a412054): one clean-checkout `make -j2 signoff
+  SIGNOFF_FLAGS=--release` built both revisions and ended SIGNOFF PASS for
+  both with every project check passing (runs/release-1.1.txt). The inhibit
+  ECO ran on the new base with the same script, limits and frozen table (69
+  cells added or moved against 200; ports, pins, outline, clock tree and
+  placement unchanged), and its figures were recorded before the run
+  (runs/signoff.csv: setup +0.057 ns, hold +0.087 ns, clock spread 0.535 ns,
+  port registers 313 ps, IR 0.035% fed at the chip grid's crossings).
 - K5: sign-off's 465 ps of release 1.0 is the scan-out register of chain 2;
   `make risk` now counts the scan ports too, gives sign-off's clock spread,
   mean and port figures, and fails on a SPEF without a clock net's
@@ -119,26 +123,14 @@ Open:
   added 0.47 ns of latency and 0.19 ns of spread). The local trees' budget
   of 1.1 ns is missed by about 0.7 ns: a centre tile of 1,000 to 1,440 sinks
   puts three to four levels ahead of its clock gates and up to five below.
-- The inhibit revision on the release 1.1 base is not signed off. Its ECO
-  ran with the same script and limits (69 cells added or moved, limit 200;
-  ports, pins, outline, clock tree and placement frozen, 0 changes) and its
-  sign-off with the release bars passed 30 checks and failed one: `record`,
-  because runs/signoff.csv still held release 1.0's inhibit figures
-  (cell area 846,800 against 867,980 um2, power 13.61 against 14.55 mW,
-  excepted endpoints 9,746 against 9,634). Its own checks (count, scan
-  shift, reset simulation, floorplan, hand-off) passed (runs/signoff-5-inhibit.txt:
-  setup +0.057 ns, hold +0.087 ns, clock spread 0.535 ns, port registers
-  313 ps, IR 0.035% fed at the chip grid's crossings). The inhibit figures
-  must be recorded (`--record`) and the release run repeated; until then
-  release 1.0 stays the hand-off for the pair of revisions.
 - The trunk's non-default rule is taken off for the timing ECO's
   incremental route (it left a trunk net open under the rule); the final
   trunk keeps the wide wires of the route stage, but a net that the ECO
   router touches gets default-width wires.
 - Metal density is not checked (no fill; the kit's density deck not run);
   the kit's extra DRC rules were not run on the release 1.1 GDS.
-- Sign-off's `rtl` check rests 272 of 21,043 compare points on random
-  cycles; four mutants survive within the bars (runs/mutants.rst).
+- Sign-off's `rtl` check rests 274 of 21,043 compare points on random
+  cycles (275 of 21,054 for the inhibit revision); four mutants survive within the bars (runs/mutants.rst).
 - The core is 3.31:1 against "about 3.5:1" (reason in the specification).
 - The inhibit ECO's block-wide antenna check runs net by net (about 12
   minutes a round).
