@@ -157,6 +157,12 @@ foreach pin [all_registers -data_pins] {
 puts $skew_report "delay buffers added: $skewed"
 close $skew_report
 
+# The clock window trial (flow/clock_window.tcl) runs only where CLOCK_WINDOW is set: it
+# is tried on a routed database (runs/window-1.rst) and is not part of release 1.1.
+if {[info exists ::env(CLOCK_WINDOW)]} {
+  source flow/clock_window.tcl
+}
+
 # Drivers of nets whose slew at a pin is over the pin's limit get the next size up. On
 # route-8 an inverter of size 2 drove a coefficient bank's write enable 380 um away at
 # 0.704 ns against the pin's limit of 0.595 ns at the slow corner.

@@ -337,6 +337,17 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 846,011 (inhibit 846,799)
      - 52.2% placed, 54.0% final
+   * - window-1 (release-1.1's first ECO round, second round with the
+       clock window), no release bars
+     - this record's commit (RTL 6a75cda)
+     - trial: full sign-off of the base, SIGNOFF PASS (runs/window-1.rst)
+     - +0.010
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 845,815
+     - 54.0% final
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -358,8 +369,9 @@ fixed in the stages that make them* (route-4.rst, runs route-4 to route-6),
 of the inhibit ECO* (eco-inhibit-1.rst), *Clock-pin slew at lone sinks,
 route-7* (route-7.rst, with sign-off run signoff-4), *The kit's extra
 DRC rules in strips* (drc-extra-1.rst), *Trial trees of the release 1.1
-clock structure* (cts-2.rst) and *Route-8: the release 1.1 clock structure
-to sign-off* (route-8.rst).
+clock structure* (cts-2.rst), *Route-8: the release 1.1 clock structure
+to sign-off* (route-8.rst) and *Window-1: clock window ECO on the routed
+release 1.1 database* (window-1.rst).
 
 Release 1.0 is commit 6364983, whose release run (runs/release-1.0.txt)
 signed off both revisions with the release bars. Release 1.1 is commit

@@ -123,6 +123,15 @@ Open:
   added 0.47 ns of latency and 0.19 ns of spread). The local trees' budget
   of 1.1 ns is missed by about 0.7 ns: a centre tile of 1,000 to 1,440 sinks
   puts three to four levels ahead of its clock gates and up to five below.
+- A fourth attempt at the spread and the port figure, a clock window ECO
+  in the timing ECO's second round (flow/clock_window.tcl, run only where
+  `CLOCK_WINDOW` is set), met both on the routed release 1.1 database
+  (trial window-1, runs/window-1.rst: spread 0.487 ns, port registers
+  256 ps; sign-off of the base without the release bars: SIGNOFF PASS)
+  but took setup from +0.059 to +0.010 ns, a loss not yet traced, and
+  left the clock power at 7.45 mW.
+  It is not part of release 1.1: a clean-checkout release run of both
+  revisions with it has not been made.
 - The trunk's non-default rule is taken off for the timing ECO's
   incremental route (it left a trunk net open under the rule); the final
   trunk keeps the wide wires of the route stage, but a net that the ECO
