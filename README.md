@@ -12,8 +12,8 @@ AHB-Lite port on the west edge controls it.
 
 ![routed layout](runs/route-8.png)
 
-The routed layout of run route-8 (release 1.1 candidate): the two SRAM rows
-along the north and south edges with their pins facing the spine, the read
+The routed layout of run route-8 (release 1.1; run release-1.1 rebuilt it
+from a clean checkout with the same sign-off figures): the two SRAM rows along the north and south edges with their pins facing the spine, the read
 registers in a band along every bank's pin edge, the datapath between the
 coefficient pairs, the solver and the control at the west end. The clock
 trunk runs along the spine's centre line (*Specification*, *Clock tree*).
