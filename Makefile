@@ -21,7 +21,7 @@ FLOW := flow/settings.tcl flow/load.tcl flow/rc.tcl flow/parasitics.tcl flow/rep
 
 .PHONY: all synth floorplan pdn place_global place check ci clean FORCE
 .PHONY: scan cts route_global route timing_eco timing_eco_2 check_scan scan_shift
-.PHONY: final handoff reset_sim risk signoff signoff_base signoff_eco drc_extra drc_extra_bad
+.PHONY: final handoff reset_sim risk spare_reach signoff signoff_base signoff_eco drc_extra drc_extra_bad
 all: place
 
 # A stage reruns when the content of its inputs changes, not their dates: the
@@ -84,7 +84,7 @@ place_global: $(BUILD)/place_global/mtd.odb
 
 # detailed placement, repair, timing reports and the picture
 $(BUILD)/place/inputs.sha: $(BUILD)/place_global/inputs.sha FORCE
-	$(call stamp,openroad -version; klayout -v,$(FLOW) flow/place.tcl scripts/layout_png.py $<)
+	$(call stamp,openroad -version; klayout -v,$(FLOW) flow/spares.tcl flow/place.tcl scripts/layout_png.py $<)
 
 $(BUILD)/place/mtd.odb: $(BUILD)/place/inputs.sha $(BUILD)/place_global/mtd.odb
 	$(call run,place,$(OPENROAD) flow/place.tcl)
@@ -141,7 +141,7 @@ timing_eco: $(BUILD)/timing_eco/mtd.odb
 
 # a second round on the first round's routes
 $(BUILD)/timing_eco_2/inputs.sha: $(BUILD)/timing_eco/inputs.sha FORCE
-	$(call stamp,openroad -version,$(FLOW) flow/clock_tree.tcl flow/timing_eco.tcl $<)
+	$(call stamp,openroad -version,$(FLOW) flow/clock_tree.tcl flow/timing_eco.tcl flow/clock_window.tcl $<)
 
 $(BUILD)/timing_eco_2/mtd.odb: $(BUILD)/timing_eco_2/inputs.sha $(BUILD)/timing_eco/mtd.odb
 	signoff run signoff/mtd.toml --only parasitics -D layout=$(BUILD)/timing_eco --out $(SIGNOFF_OUT)/timing-eco-parasitics \
@@ -221,6 +221,19 @@ drc_extra_bad:
 	done
 	@grep "^FAIL  drc extra: 4 markers" $(BUILD)/drc_extra_bad/summary.txt
 
+# a generic spare cluster within the reach of every register, on the placed database, and on a
+# copy without the pocket clusters and one grid column, which must fail
+spare_reach: $(BUILD)/place/mtd.odb
+	python3 scripts/spare_reach.py $(BUILD)/place/mtd.def $(BUILD)/spare_reach
+	@mkdir -p $(BUILD)/spare_reach/bad
+	python3 tests/cases/spare_reach_drop.py $(BUILD)/place/mtd.def $(BUILD)/spare_reach/bad/mtd.def north south 'g10?'
+	@if python3 scripts/spare_reach.py $(BUILD)/spare_reach/bad/mtd.def $(BUILD)/spare_reach/bad \
+	    > $(BUILD)/spare_reach/bad.log 2>&1; then \
+	  tail -n 3 $(BUILD)/spare_reach/bad.log; echo "spare reach: passed a bad input"; exit 1; \
+	fi
+	@grep "^FAIL  spare reach" $(BUILD)/spare_reach/bad.log
+	@python3 scripts/spare_reach.py $(BUILD)/place/mtd.def $(BUILD)/spare_reach | tail -n 1
+
 # four-state reset simulation of the final netlist, and on tests/cases/reset_sim_state_unreset.sed,
 # which must fail
 reset_sim: $(BUILD)/final/mtd.odb
@@ -242,8 +255,8 @@ define check
 	  > $(1)/$(2).result
 endef
 
-BASE_CHECKS := signoff scan_shift reset_sim floorplan handoff risk
-ECO_CHECKS := signoff count scan_shift reset_sim floorplan handoff
+BASE_CHECKS := signoff scan_shift reset_sim floorplan handoff risk spare_reach
+ECO_CHECKS := signoff count scan_shift reset_sim floorplan handoff clock_wires
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 # cores for each sign-off run; the two revisions' checks can run side by side (make -j2 signoff)
@@ -261,6 +274,7 @@ signoff_base: $(BUILD)/final/mtd.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl)
 	$(call check,$(BUILD)/checks,handoff,$(MAKE) --no-print-directory handoff)
 	$(call check,$(BUILD)/checks,risk,$(MAKE) --no-print-directory risk)
+	$(call check,$(BUILD)/checks,spare_reach,$(MAKE) --no-print-directory spare_reach)
 
 # the same for the inhibit revision, made by ECO on the final layout (mk/inhibit.mk)
 signoff_eco: $(BUILD)/final/mtd.odb
@@ -272,6 +286,7 @@ signoff_eco: $(BUILD)/final/mtd.odb
 	$(call check,$(ECO_BUILD)/checks,reset_sim,$(MAKE) --no-print-directory eco_reset_sim)
 	$(call check,$(ECO_BUILD)/checks,floorplan,$(MAKE) --no-print-directory eco_floorplan)
 	$(call check,$(ECO_BUILD)/checks,handoff,$(MAKE) --no-print-directory eco_handoff)
+	$(call check,$(ECO_BUILD)/checks,clock_wires,$(MAKE) --no-print-directory eco_clock_wires)
 
 # both revisions: every check runs, and the target fails if any failed
 signoff: signoff_base signoff_eco

@@ -308,6 +308,62 @@ target density of the cell area over the free rows (22%) plus 0.15. The
 placer's own regions were tried for the units and diverged (GPL-0307) or
 stopped in repair (RSZ-2008), so the units only start in their areas.
 
+Spare cells
+-----------
+
+The base carries spare cells, so that a later change, the inhibit revision
+among them, can be made in the metal layers alone. They are inserted by the
+placement stage after global placement and before scan stitching and the
+clock tree, so that the legalizer places them, the chains take their
+flip-flops and the trees balance their clock pins.
+
+A generic cluster holds two ``inv_2``, two ``nand2_1``, two ``nor2_1``, one
+each of ``nand2b_1``, ``nor2b_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``,
+``xor2_1``, ``buf_4`` and ``dlygate4sd3_1``, one scan flip-flop
+``sdfrbpq_1`` and one diode ``antennanp``, with one ``tielo`` for every eight
+inputs. Clusters stand in four rows over the spine, 161 um apart, the
+lowest 15 um above the south bank bands and the highest 15 um plus a
+cluster's height below the north ones, at 176 um along the axis, with
+alternate rows shifted by half a column and the odd rows given a cluster at
+each end of the core. Between two rows a point is then at most
+(88 + 161) / 2 = 125 um from a cluster's centre by a Manhattan route, and a
+register at the spine's north edge about 56 + 88 = 144 um, within a reach
+of 150 um even after a cluster has moved its 10 um and 5 um from the grid
+point to the emptiest spot of the global placement. A pitch of about 200 um
+along the axis and 150 um across, without the shift, would leave points
+175 um from every cluster. A cluster also stands in each
+pocket's port window, a third of the way from the pair's gap to the core
+edge, and one at the west end beside the bus registers, with two more
+flip-flops on ``clk_fabric``. The trunk on the spine's centre line lies
+between the middle rows. The reach is checked by ``scripts/spare_reach.py``
+over every register of both clocks on the placed database, by the shortest
+route around the macros and their halos.
+
+The reserve serves the inhibit change, sized from the cell list of its
+placement ECO (release 1.1: 32 ``nor2b``, 7 gates of the flags, 4
+flip-flops, 15 buffers and 15 diodes) with half again as margin. Each of the
+32 multiplexers of the writer's write register gets a ``nor2b_1`` and a
+diode beside it, and each group of four along the row a ``nand2_1``, a
+``nor2_1``, three ``buf_4`` and a delay cell. Two flip-flops stand on the
+writer's header leaf at the centre of the write multiplexers, each with a
+``mux2_1`` for an enable, two on the gate sequencer's start leaf at the
+centre of its registers, and two on the free tree beside
+``u_result.res_valid``, each with a delay cell at its data pin and two
+diodes. These places follow the base's own placement of those cells.
+
+A spare gate has its inputs on a tie cell of its cluster and drives
+nothing, and is ``dont_touch``, so that no repair sizes, moves or removes
+it. A spare flip-flop is not ``dont_touch``, because the tree builder stops
+on such a sink. Its data input is tied low, its reset is the core reset (the
+fabric reset on ``clk_fabric``), and it is stitched into its clock's chain
+by location. In the base, ``res_flag`` leaves through a port buffer beside
+its pin, driven by its tie cell, so that a change moves only the buffer's
+input.
+
+The requirements' size and utilization are judged on the design's own cells.
+The spares add 2,205 cells and 26,467 um2 (0.49% of the core): 101 generic
+clusters and the reserve.
+
 Power grid
 ----------
 

@@ -1,5 +1,5 @@
-# Clock window trial, sourced by flow/timing_eco.tcl where CLOCK_WINDOW is set, after the
-# clock delays for setup and before the repairs. Not part of release 1.1 (runs/window-1.rst).
+# Clock window, sourced by flow/timing_eco.tcl in its second round, after the clock delays for
+# setup and before the repairs.
 #
 # The release 1.1 targets (Specification, Clock tree) put every clk_core pin within 0.5 ns
 # of the others at the slow corner (sign-off's clock spread) and every port register
@@ -22,6 +22,24 @@ set window_port [expr {0.3 - 0.03}]
 set window_setup_margin 0.05
 set window_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set window_report [open $out_dir/reports/clock_window.txt w]
+
+# A larger cell must fit where it stands: on window-1 a buf_16 pushed six lane 0 cells aside,
+# and the reroute of their fanout net coupled onto the worst path (48 ps of setup).
+proc window_fits {inst} {
+  global block
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [[$other getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+        [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+      return 0
+    }
+  }
+  return 1
+}
 
 proc window_resize {inst step} {
   global window_sizes
@@ -157,7 +175,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
       replace_cell [get_cells [$driver getName]] $bigger
       lassign [window_guard $sinks] setup_after - - hold_after
       set time_after [window_time $iterm]
-      if {$time_after > $time_before - 0.002 || $setup_after < min($setup_before, $window_setup_margin) ||
+      if {![window_fits $driver]} {
+        replace_cell [get_cells [$driver getName]] $master
+        set verdict "kept as $master, no room for $bigger"
+      } elseif {$time_after > $time_before - 0.002 || $setup_after < min($setup_before, $window_setup_margin) ||
           $hold_after < min($hold_before, $eco_hold_margin)} {
         replace_cell [get_cells [$driver getName]] $master
         set verdict "kept as $master"

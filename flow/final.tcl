@@ -40,6 +40,26 @@ exec klayout -zz -r scripts/stream_gds.py -rd layout_def=$out_dir/mtd.def -rd to
   -rd lyt=$out_dir/sg13g2.lyt -rd gds=$out_dir/mtd.gds \
   -rd report=$out_dir/reports/gds.txt >@ stdout 2>@ stderr
 
-# picture
+# spare cells with their places and clock leaves, the hand-off's list for later changes
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spares [open $out_dir/reports/spares.txt w]
+puts $spares "name master x_um y_um clock"
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set clock -
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+  }
+  lassign [$inst getLocation] x y
+  puts $spares [format "%s %s %.2f %.2f %s" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $clock]
+}
+close $spares
+
+# picture, with the spares marked
 exec klayout -zz -r scripts/layout_png.py -rd layout_def=$out_dir/mtd.def \
-  -rd lefs=[join [concat $tech_lef $cell_lef $macro_lefs]] -rd png=$out_dir/mtd.png >@ stdout 2>@ stderr
+  -rd lefs=[join [concat $tech_lef $cell_lef $macro_lefs]] -rd png=$out_dir/mtd.png \
+  -rd marks=$out_dir/reports/spares.txt >@ stdout 2>@ stderr

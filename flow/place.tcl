@@ -8,6 +8,8 @@ file mkdir $out_dir/reports
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+source flow/spares.tcl
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
@@ -46,14 +48,20 @@ report_worst_slack -max >> $out_dir/reports/timing.txt
 report_tns >> $out_dir/reports/timing.txt
 
 # utilization as the floorplan defines it: cells and macros over the core
+# the requirements judge the design's own cells, so spares are counted apart
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
   } else {
     set cell_area [expr {$cell_area + $area}]
     incr cell_count
@@ -63,9 +71,11 @@ set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set report [open $out_dir/reports/area.txt w]
 puts $report [format "cells        %d, %.0f um2" $cell_count $cell_area]
+puts $report [format "spares       %d, %.0f um2" $spare_count $spare_area]
 puts $report [format "macros       %.0f um2" $macro_area]
 puts $report [format "core         %.0f um2" $core_area]
 puts $report [format "utilization  %.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "with spares  %.1f %%" [expr {100.0 * ($cell_area + $spare_area + $macro_area) / $core_area}]]
 close $report
 
 write_db $out_dir/mtd.odb

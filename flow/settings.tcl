@@ -102,6 +102,15 @@ set control_width 300.0
 set row_buffer sg13g2_buf_4
 set row_buffer_output X
 
+# spare cells: staggered rows of clusters over the spine reach every register within 150 um
+# by a Manhattan route, each cluster moved by at most the shifts to the emptiest spot
+set spare_pitch_x 180.0
+set spare_pitch_y 170.0
+set spare_edge 15.0
+set spare_shift_x 10.0
+set spare_shift_y 5.0
+set spare_reach 150.0
+
 # scan stitching
 set scan_band_height 40.0
 set scan_out_buffer sg13g2_buf_2
@@ -142,3 +151,6 @@ set rc_corner_scale {slow 1.12 fast 0.88}
 
 # timing ECO on the routed database
 set eco_hold_margin 0.08
+
+# a metal-only change routes below the trunk's Metal5 and the grid's top metals
+set change_top_layer Metal4

@@ -157,9 +157,8 @@ foreach pin [all_registers -data_pins] {
 puts $skew_report "delay buffers added: $skewed"
 close $skew_report
 
-# The clock window trial (flow/clock_window.tcl) runs only where CLOCK_WINDOW is set: it
-# is tried on a routed database (runs/window-1.rst) and is not part of release 1.1.
-if {[info exists ::env(CLOCK_WINDOW)]} {
+# the clock window on the first round's routes (runs/window-1.rst)
+if {[info exists ::env(ECO_INPUT)]} {
   source flow/clock_window.tcl
 }
 

@@ -60,7 +60,9 @@ result "settings:gaps" $gaps_ok "history $history_gap, group $group_gap, pair $p
 # area
 set core [$block getCoreArea]
 set die [$block getDieArea]
+# spare cells are reported apart: the target is the design's own cells
 set cell_area 0.0
+set spare_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -69,6 +71,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -76,8 +80,8 @@ foreach inst [$block getInsts] {
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set placed_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-set utilization_text [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $placed_utilization \
-  $cell_area $macro_area [expr {$core_width * $core_height}]]
+set utilization_text [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2; spares %.0f um2 more)" \
+  $placed_utilization $cell_area $macro_area [expr {$core_width * $core_height}] $spare_area]
 # The target is defined on the placed design before the clock tree; a routed database holds the
 # tree, hold buffers and repairs, so there the figure is reported and the placed database judged.
 if {[info exists ::env(CHECK_ROUTED)]} {

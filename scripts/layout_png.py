@@ -44,6 +44,26 @@ for index in layout.layer_indexes():
     props.width = 1
     view.insert_layer(view.end_layers(), props)
 
+# spare cells from the spare stage's list, as boxes over their places
+if "marks" in globals() and marks:
+    top = layout.top_cell()
+    mark_layer = layout.layer(pya.LayerInfo("SPARES"))
+    half = int(4.0 / layout.dbu)
+    with open(marks) as listing:
+        next(listing)
+        for line in listing:
+            fields = line.split()
+            x = int(float(fields[2]) / layout.dbu)
+            y = int(float(fields[3]) / layout.dbu)
+            top.shapes(mark_layer).insert(pya.Box(x - half, y - half, x + half, y + half))
+    props = pya.LayerPropertiesNode()
+    props.source_layer_index = mark_layer
+    props.frame_color = 0x1155cc
+    props.fill_color = 0x1155cc
+    props.dither_pattern = 0
+    props.width = 1
+    view.insert_layer(view.end_layers(), props)
+
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

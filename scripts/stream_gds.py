@@ -123,7 +123,10 @@ lines.append("pins       %d in the DEF, %d labelled in the GDS" % (len(def_pins)
 for pin in sorted(def_pins - labels):
     errors.append("pin %s has no label" % pin)
 
-merged.write(gds)
+# without timestamps, so that the same layout gives the same file and its digest can be kept
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(gds, options)
 
 with open(report, "w") as out:
     for line in lines + ["ERROR " + error for error in errors]:
