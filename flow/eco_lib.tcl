@@ -168,7 +168,12 @@ proc db_signature {net} {
       }
       set value [::cell::$master/$pin {*}$values]
     } else {
-      set value [free_variable pin:[plain [$inst getName]]/$pin]
+      # a spare flip-flop that stands for a new register reads as that register
+      set name [plain [$inst getName]]
+      if {[info exists ::register_of_spare($name)]} {
+        set name $::register_of_spare($name)
+      }
+      set value [free_variable pin:$name/$pin]
     }
   }
   set db_signatures($net) $value
@@ -323,7 +328,7 @@ proc find_changes {} {
   }
   foreach name [array names db_inst] {
     set inst $db_inst($name)
-    if {[$inst findITerm SCD] ne "NULL" && ![info exists eco_master($name)]} {
+    if {[$inst findITerm SCD] ne "NULL" && ![info exists eco_master($name)] && ![string match spare_* $name]} {
       utl::error FLW 75 "$name is in the database but not in the changed netlist"
     }
   }
@@ -830,6 +835,9 @@ proc netlist_mismatches {} {
       continue
     }
     set inst [$block findInst [escaped $name]]
+    if {$inst eq "NULL" && [info exists ::spare_of_register($name)]} {
+      set inst $::spare_of_register($name)
+    }
     if {$inst eq "NULL" || [eco_signature [dict get $eco_pins($name) D]] != [db_signature [[$inst findITerm D] getNet]]} {
       lappend mismatches $name
     }

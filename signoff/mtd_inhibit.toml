@@ -29,22 +29,13 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [decks]
 extra_rules = false
 
-# The base's final database, with its ports, pins, outline, clock tree and the
-# places of its cells, is frozen. Added cells are not compared by placement.
+# A metal-only change: the base's cells, fill included, keep their places and sizes, and
+# Metal5 with the top metals and their vias keep every shape. The change reconnects spares.
 [frozen]
 start = "$base"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  # the four new flip-flops, each a new sink on an existing clock leaf
-  "u_writer.pulse_inhibit_q_reg",
-  "u_writer.cpi_inhibit_q_reg",
-  "u_gate_seq.degraded_q_reg",
-  "u_result.res_flag_reg",
-  # removed: the tie cell that drove res_flag in the base; its name is the base's own, and the ECO's
-  # reports/cells.txt gives it again after a new base
-  "_51460__9",
-]
-reason = "the inhibit ECO adds four flip-flops on existing clock leaves and removes the constant driver of res_flag"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
+reason = "the inhibit revision reconnects spare cells of the base and routes on Metal1 to Metal4 alone"
 
 [[mode]]
 name = "func"
