@@ -130,7 +130,13 @@ foreach iterm [$fabric_clock getITerms] {
     lappend fabric_registers [$iterm getInst]
   }
 }
-set fabric_reset [[[lindex $fabric_registers 0] findITerm RESET_B] getNet]
+# The fabric reset is the net that most bus registers share: the first stage of the reset
+# synchronizer reads the port itself, and a spare there would sit in that crossing.
+set reset_users {}
+foreach register $fabric_registers {
+  dict incr reset_users [[[$register findITerm RESET_B] getNet] getName]
+}
+set fabric_reset [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $reset_users] 0]]
 
 # geometry of the macro rows
 set north_macros {}
