@@ -145,6 +145,11 @@ puts $window_report "port registers: [dict size $window_ports]"
 
 # late port registers: the leaf and its parent one size up, two passes
 set window_tried [dict create]
+# A smaller driver may not raise the block's worst clock-pin slew: on the first base with spares,
+# 257 drivers sized down took the typical corner's worst from 114 to 133 ps.
+set window_slew_bound [expr {min($clock_slew_slow, [window_slew [dict keys [window_arrivals 0]]])}]
+puts $window_report [format "worst clock-pin slew before the window: %.3f ns at the slow corner" $window_slew_bound]
+
 set window_resized 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set arrivals [window_arrivals 1]
@@ -244,7 +249,7 @@ foreach net [dict keys $early_nets] {
       set group_times [lmap iterm $group_pins {window_time $iterm}]
       if {[tcl::mathfunc::min {*}$group_times] <= $first || [tcl::mathfunc::max {*}$group_times] > $latest - 0.01 ||
           $hold < min($hold_before, $eco_hold_margin) || $setup < min($setup_before, $window_setup_margin) ||
-          [window_slew $group_pins] > $clock_slew_slow} {
+          [window_slew $group_pins] > $window_slew_bound} {
         replace_cell [get_cells [$driver getName]] $master
         break
       }

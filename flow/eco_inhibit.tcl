@@ -46,8 +46,8 @@ foreach net [$block getNets] {
     lappend held_nets $net
   }
 }
-set base_antenna_nets [block_antenna_nets]
-note "base nets that break the antenna rule before the change: [llength $base_antenna_nets] ([join $base_antenna_nets {, }])"
+# every base net keeps its wires, so the block's antennas are counted once here and once at the end
+note "nets of the base that break the antenna rule: [check_antennas]"
 
 # registers and outputs whose function changed
 reset_signatures 1
@@ -209,7 +209,6 @@ set state [open $map_dir/state.tcl w]
 puts $state [list set touched $touched]
 puts $state [list set fixed_nets $fixed_nets]
 puts $state [list set hold_pins $hold_pins]
-puts $state [list set base_antenna_nets $base_antenna_nets]
 puts $state [list set base_chains $base_chains]
 puts $state [list set held_cells [lmap inst $held_cells {$inst getName}]]
 puts $state [list set held_nets [lmap net $held_nets {$net getName}]]

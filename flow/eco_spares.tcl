@@ -17,8 +17,37 @@ proc tie_net {net} {
   return [expr {$driver ne "" && [[[$driver getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}}]
 }
 
+# a net that feeds only scan inputs or scan ports, through the hold buffers of the shift path
+proc scan_only {net} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set cell [$load getInst]
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      continue
+    }
+    set output ""
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set inputs 0
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr inputs
+      }
+    }
+    if {$inputs != 1 || $output eq "" || $output eq "NULL" || ![scan_only $output]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A spare is free while every input is on a tie net and its output drives nothing but, for a
-# flip-flop, the next scan input.
+# flip-flop, the next scan input, through hold buffers where the shift path has them.
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -33,15 +62,12 @@ proc spare_free {inst} {
       if {![tie_net $net]} {
         return 0
       }
-    } else {
-      foreach load [$net getITerms] {
-        if {$load ne $iterm && [[$load getMTerm] getName] ne "SCD"} {
-          return 0
-        }
-      }
-      if {[llength [$net getBTerms]] > 0} {
+    } elseif {[spare_kind $inst] eq "sdfrbpq_1"} {
+      if {![scan_only $net]} {
         return 0
       }
+    } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      return 0
     }
   }
   return 1
@@ -354,11 +380,12 @@ proc route_change {names drc_report} {
   return $routed
 }
 
-# antennas of the changed nets, with spare diodes and a second route
+# Antennas of the changed nets, with spare diodes and a second route. Every other net keeps its
+# fixed wires, so only the change's nets are checked here; the whole block is checked at the end.
 proc repair_spare_antennas {names stage} {
   global antenna_route_rounds
   for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
-    set nets [change_antenna_nets $names]
+    set nets [antenna_nets $names]
     note "$stage, antenna round $round: changed nets that break the rule: [llength $nets] ([join $nets {, }])"
     if {[llength $nets] == 0} {
       return
@@ -367,7 +394,7 @@ proc repair_spare_antennas {names stage} {
     note "$stage, antenna round $round: [spare_antennas $nets] spare diodes joined"
     route_change $nets drc_antennas.rpt
   }
-  set left [change_antenna_nets $names]
+  set left [antenna_nets $names]
   note "$stage: changed nets still breaking the antenna rule: [llength $left] ([join $left {, }])"
 }
 
