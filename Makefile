@@ -183,6 +183,8 @@ endef
 
 handoff: $(BUILD)/final/mtd.odb
 	$(call handoff_views,$(BUILD))
+	cp $(BUILD)/final/reports/spares.txt $(BUILD)/handoff/mtd_spares.txt
+	@echo "handoff: $$(($$(wc -l < $(BUILD)/handoff/mtd_spares.txt) - 1)) spare cells in $(BUILD)/handoff/mtd_spares.txt"
 
 # slack of the hold decision, the read bus and the SRAM write data in both modes at every
 # corner, on the parasitics that sign-off extracts from the final database

@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it,
 each working concrete cases through it. A second review of the plan added
 cases R1 to R5. Row C1 is a change found by a timing report after RTL freeze.
 Rows K1 to K6 are the cases of the review of the release 1.1 clock
-structure (*Specification*, *Clock tree*).
+structure (*Specification*, *Clock tree*), and rows M1 to M5 those of the
+review of the spare cells and the metal-only inhibit revision of release 1.2
+(*Specification*, *Spare cells*; *Inhibit revision*).
 Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the testbench run or flow run
 that covers it. Runs are the ``+test=`` names of the top-level testbench.
@@ -247,3 +249,55 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
        fast to slow latency.
      - insertion-delay table at each corner (``make risk``,
        doc/integration.rst)
+   * - M1
+     - The reserve held no buffers, while the pulse's inhibit alone has 33
+       loads against the fanout limit of 8, and release 1.1's change needed
+       10 buffers from its repair and 5 taps on base nets read from afar.
+     - serious
+     - The reserve is sized from release 1.1's whole cell list with half
+       again as margin: three ``buf_4`` and a delay cell with each group of
+       four write multiplexers, 32 ``nor2b_1`` and 16 more two-input gates.
+       The change builds its fanout trees from spare ``buf_4`` and taps a
+       base net only where a free one stands beside it.
+     - the change's spare map (reports/spare_map.txt) and sign-off's
+       electrical and slack checks of the inhibit revision
+   * - M2
+     - Holding only the clock nets and Metal5 and above lets the router rip
+       up base nets beside the change, which lost antenna margin and hold
+       delay in release 1.1's trials, and destroying a touched net's wire
+       deletes its Metal5 and Via4 segments.
+     - serious
+     - Every net that keeps its pins is read back with fixed wires in the
+       change's route session, which the router never moves (a special net's
+       wires are not read by the router at all, so that is not used); the
+       change routes on Metal1 to Metal4; 44 spare diodes in the reserve.
+     - sign-off's ``[frozen]`` with ``base_layers`` and the held layers,
+       ``nets_rerouted``, its antenna and hold checks, and
+       ``scripts/clock_wires.py`` on every clock net
+   * - M3
+     - ``res_flag`` was driven by a tie cell in the base, and a metal-only
+       change can neither add the port buffer that sign-off wants nor
+       remove the tie cell.
+     - serious
+     - The base drives ``res_flag`` from its tie cell through a port buffer
+       beside the pin; the change moves only the buffer's input.
+     - sign-off's electrical check (port buffers) of both revisions
+   * - M4
+     - No spare delay cell existed, while release 1.1's change needed one
+       for hold ahead of ``u_gate_seq.degraded_q_reg/D``, and rewired gates
+       ahead of the base's hold buffers would bypass them.
+     - serious
+     - A ``dlygate4sd3_1`` in every cluster, with each multiplexer group and
+       at each reserved flip-flop's data pin; each ``nor2b`` joins the
+       multiplexer's own input net, after the base's hold buffers.
+     - sign-off's hold check of the inhibit revision at every corner; the
+       spare table by unit
+   * - M5
+     - A grid over the spine alone leaves the pockets 200 to 400 um from a
+       spare, and no spare flip-flop on ``clk_fabric``.
+     - serious
+     - Clusters in both pockets' port windows and at the west end, two
+       spare flip-flops on ``clk_fabric`` in its chain, and the reach of
+       150 um checked against every register.
+     - ``make spare_reach`` (fails on a copy without the pocket clusters)
+       and the spare table by unit

@@ -205,48 +205,73 @@ sample bit, and it now takes the output of a new ``nor2b`` gate of the sample
 bit and the pulse's inhibit. Otherwise, and for the new registers and the
 output, the new fan-in cone is copied into the database. Copying stops at
 any net of the base with the same function, at register and macro outputs,
-and at input ports. Gates that no longer drive anything are then removed.
-The edited database is compared again with the netlist, on new patterns,
-before placement.
+and at input ports. The edited database is compared again with the
+netlist, on new patterns.
 
-New flip-flops take the base's scan flip-flop (``sg13g2_sdfrbpq_1``). Each
-one joins the leaf net of its clock gate whose buffer lies nearest the mean
-place of its data pins, among the leaves with fewer than 8 sinks, and is
-placed beside that buffer. Its reset and scan enable are the nearest nets of
-the base's reset and scan enable trees that can take one more load, so that
-neither tree gains a buffer. It enters the scan chain just ahead of the
-nearest register on the same leaf and takes that register's scan input, so
-that the shift path between them stays on one leaf. The chain becomes one
-flip-flop longer.
+The signatures draw each word of the base at its own density in each of 128
+groups of patterns (flow/eco_lib.tcl). With uniform patterns a cut at a base
+net passed the script's own comparison but failed sign-off's ``equiv`` on
+``u_writer.cpi_inhibit_q``, since the two differed only for a valid header
+word with a time of 0 (runs/eco-inhibit-1.rst).
 
-Placement and routing
----------------------
+Spares
+------
 
-Each new gate is placed at the mean place of the pins it connects to. Fill
-cells are removed, and every cell of the base is set ``LOCKED``.
-``repair_design`` then runs with every net outside the change marked
-``dont_touch``, so that only the change's nets are buffered for fanout and
-length, and ``detailed_placement`` legalizes the new cells. The base cells
-are set ``PLACED`` again and compared with their old places and sizes.
+The revision is a metal-only change on the base of release 1.2. Every cell
+of the change is a spare of the base (*Specification*, *Spare cells*), and
+only connections change: no cell is added, moved, resized or removed, and
+the layers from Metal5 up keep every shape.
 
-The route is incremental. ``global_route -start_incremental`` is called before
-the first edit. After placement the wires of every net that gained or lost a
-pin are removed with ``odb::dbWire_destroy``, and ``global_route
--end_incremental`` and ``detailed_route`` route them again. The detailed
-router also rips up and reroutes base nets beside the change, and on the
-route-6 base one of them (``net31749``) left the ECO over the antenna ratio
-(296 against 200) while the base had passed. Antennas are therefore checked
-on the changed nets and on the whole block, against the list of nets that
-already broke the rule in the base before the change. ``repair_antennas`` is
-not used, because it works on every net of the block. A changed net, or a
-base net that breaks the rule only after the change, gets an
-``sg13g2_antennanp`` beside each of its loads, placed with the other cells
-locked, and is routed again in a second incremental round. Fill is then
-placed again, and the database is written to
-``build/mtd_eco/route/mtd.odb``. Timing is read from that database in a
-session of its own. In the session of the edit, after ``repair_design`` on
-placement parasitics, extracted timing read 0.97 ns worse in setup than a
-fresh session on the same database.
+The cone copy above builds the change as new cells of the changed netlist's
+own kinds, which are then moved onto spares. Each cell is cut into spare
+kinds where it has none of its own (an ``and2`` into a ``nand2`` and an
+``inv``, an ``a22oi`` into a ``nand2``, an ``inv`` and an ``a21oi``), each
+step takes the free spare of its kind nearest the cell's place, and the
+cell's connections are handed to it. A spare's input leaves its tie net,
+and its output joins the change's net. The rewired gates of the write
+register go first, since they stand on its write path. A new register takes
+a spare flip-flop whose clock comes from its own clock gate, found back
+through the tree's buffers (the header leaf for the pulse's inhibit and the
+CPI's flag, the start leaf for the processing flag, the free tree for
+``res_flag``). The spare is already on the core reset and in its chain, so
+no tree and no chain changes. Its data pin takes the new cone, and the
+register's loads join its output net beside the next scan input. The edited
+database is compared again with the changed netlist on new patterns, the
+spare flip-flops read as the registers that they stand for.
+
+A net of the change with more loads than the fanout limit of 8 gets a tree
+of spare ``buf_4``: its loads, taken in order along the axis, go in groups
+of seven to the free buffer nearest each group's centre. The pulse's
+inhibit (33 loads) is built so. A base net read by a new cell more than
+30 um from its nearest base pin is read through a spare buffer beside that
+pin when a free one stands within 30 um of it, and directly otherwise; the
+script says which. The base's ``res_flag`` port buffer takes the new
+register's output at its input, and the tie cell that drove it stays in
+place without a load. Base cells that no longer drive anything also stay.
+
+Route
+-----
+
+The detailed router rips up and reroutes any routed net in its way, and it
+reads no wires of a net that is marked special, so it would route across
+them. The change therefore removes the wires of its own nets, marks every
+other routed net's wires as fixed, and writes the database as DEF. A second
+session (``flow/eco_route.tcl``) reads that DEF back, so that the router
+takes the base's wires as fixed shapes that it never moves, and routes the
+change with Metal2 to Metal4 as its layers. A net of the change that had
+Metal5 or Via4 shapes in the base loses them with its wire, which sign-off's
+``[frozen]`` layers would show. Antennas of the change's nets are mended
+with the nearest free spare diodes and a second route, and hold at the
+change's endpoints, on sign-off's parasitics of the routed change, with the
+nearest free spare delay cell in front of each pin under 0.08 ns. The wires
+are then marked as routed again, the base's ``dont_touch`` flags are set
+again, and the database, DEF, netlist and GDS are written. The fill is the
+base's.
+
+Before the change runs, the base's final DEF and GDS must have the digests
+of ``eco/base.sha256``, which are recorded with the release whose masks are
+made (``make base_digest``). A rebuild elsewhere that gives another base
+stops the change there.
 
 Limits
 ------
@@ -256,111 +281,13 @@ Limits
 
    * - limit
      - how it is kept
-   * - at most 200 cells added or moved
-     - counted after placement and after the diodes; the script stops above
-       200
-   * - macros and pins frozen
-     - no macro or port is edited; base cells are locked during placement
-   * - clock tree frozen
-     - new flip-flops join existing leaves; no clock cell is added, moved or
-       resized
+   * - at most 200 cells added or moved; metal-only
+     - no cell is created or placed; ``count_changes`` and
+       ``scripts/eco_count.py`` count 0, and sign-off's ``[frozen]`` with
+       ``base_layers`` judges it
+   * - macros, pins, clock tree frozen
+     - no macro, port or clock cell is edited; the new registers are spare
+       sinks of the tree already; ``scripts/clock_wires.py`` compares every
+       clock net's wires with the base's
    * - new flip-flops on existing leaves and chains
-     - as above; each chain that takes one is reported with its place
-
-On the routed database of run route-1 (four lanes), the change added 61
-cells and removed one, and moved no cell of the base.
-
-.. list-table::
-   :header-rows: 1
-
-   * - cells
-     - count
-   * - ``nor2b`` gates in front of the write register's multiplexers
-     - 32
-   * - logic of the CPI's flag and of ``res_flag``
-     - 7
-   * - flip-flops
-     - 4
-   * - buffers from ``repair_design``
-     - 8
-   * - diodes on the four changed nets that broke the antenna rule
-     - 10
-   * - removed: the tie cell of ``res_flag``
-     - 1
-
-The 32 gates stand beside the write register's multiplexers, at about
-(985 to 1120, 800 to 845) um. The header leaf's buffers all lie west of the
-write path in that base, so the two writer registers stand beside leaf
-buffers 530 to 600 um from the mean place of their data pins. Within 50 um of
-each register's place there were 3,200 to 6,800 um2 of free sites.
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - leaf net
-     - chain, place from the input
-   * - ``u_writer.pulse_inhibit_q``
-     - ``clknet_leaf_22_u_writer.header_clk``
-     - 2, 556
-   * - ``u_writer.cpi_inhibit_q``
-     - ``clknet_leaf_30_u_writer.header_clk``
-     - 2, 227
-   * - ``u_gate_seq.degraded_q``
-     - ``clknet_5_21__leaf_u_gate_seq.start_clk``
-     - 4, 204
-   * - ``u_result.res_flag``
-     - ``clknet_leaf_111_clk_core_regs``
-     - 6, 3
-
-These names come from the clock tree builder and will differ on the final
-base. The script finds the leaves again by tracing from the clock gates.
-
-Both detailed routes ended with no violation, and no changed net broke the
-antenna rule after the second. Timed on extracted parasitics, the block's
-figures were those of the base (slow setup +0.821 ns, fast hold -0.523 ns,
-slow hold -1.211 ns). Setup at the new registers had at least 5.38 ns to
-spare, but hold missed at two of them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - endpoint
-     - hold slow (ns)
-     - hold fast (ns)
-   * - ``u_gate_seq.degraded_q/D``
-     - -0.012
-     - -0.047
-   * - ``u_result.res_flag/D``
-     - +0.039
-     - -0.027
-   * - ``u_writer.cpi_inhibit_q/D``
-     - +0.674
-     - +0.251
-   * - ``u_writer.pulse_inhibit_q/D``
-     - +2.457
-     - +1.028
-
-State of the revision
----------------------
-
-Done since the route-1 trial above: the make rules (mk/inhibit.mk), which
-apply the patches to a copy, synthesize it, run the script on the base's
-final database and run the revision's sign-off configuration
-(signoff/mtd_inhibit.toml: the base's limits, a ``[frozen]`` table against
-the base database with the four new registers and the removed tie cell
-under ``except``); hold repair at the change's endpoints on sign-off's
-parasitics; the cell count (scripts/eco_count.py) and a scan shift through
-the lengthened chains. On the route-6 base the change added 81 cells. On
-the route-7 base it adds 67 (41 in the cone copy with its 4 registers, 4
-taps, 7 buffers from ``repair_design`` and 15 diodes), removes the tie cell
-of ``res_flag`` and moves none. Its first antenna round found four base
-nets beside the change that the router had rerouted over the ratio, besides
-two changed nets, and the second found none.
-
-The script's signatures draw each word of the base at its own density in
-each of 128 groups of patterns (flow/eco_lib.tcl). With uniform patterns a
-cut at a base net passed the script's own comparison but failed sign-off's
-``equiv`` on ``u_writer.cpi_inhibit_q``, since the two differed only for a
-valid header word with a time of 0 (runs/eco-inhibit-1.rst, attempts 1 to
-4).
+     - spare flip-flops on their clock gates' leaves, in their chains

@@ -376,16 +376,22 @@ proc equal_nets {eco_net} {
   return [expr {[info exists equivalent($signature)] ? $equivalent($signature) : {}}]
 }
 
+# The nearest equal net that can take one more load under the fanout limit, or the nearest one
+# where none can: a new load on a full net breaks sign-off's fanout check, and a metal-only
+# change has no buffer of its own for it.
 proc nearest_net {nets anchor} {
   lassign $anchor x y
   set best ""
   set best_distance 0
+  set best_room 0
   foreach net $nets {
     lassign [inst_center [[output_iterm $net] getInst]] net_x net_y
     set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set room [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] < $::max_fanout}]
+    if {$best eq "" || $room > $best_room || ($room == $best_room && $distance < $best_distance)} {
       set best $net
       set best_distance $distance
+      set best_room $room
     }
   }
   return $best
