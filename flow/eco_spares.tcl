@@ -311,6 +311,20 @@ proc spare_fanout {net limit} {
   return $used
 }
 
+# a spare buffer or delay cell between a pin and its net, on a branch net of its own
+proc spare_in_front {spare iterm label distance} {
+  global spare_report dbu
+  set net [$iterm getNet]
+  set branch [new_net ""]
+  touch $net
+  $iterm disconnect
+  connect $iterm $branch
+  spare_connect [$spare findITerm A] $net
+  spare_connect [$spare findITerm X] $branch
+  lappend spare_report [format "%-28s %-18s %-36s %6.1f" $label [[$spare getMaster] getName] [$spare getName] \
+    [expr {$distance / double($dbu)}]]
+}
+
 # hold at named pins with spare delay cells, one in front of each pin under the margin
 proc spare_hold {pins margin} {
   global block spare_report dbu
@@ -324,15 +338,7 @@ proc spare_hold {pins margin} {
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
     set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
     lassign [take_spare dlygate4sd3_1 [inst_center $inst]] delay distance
-    set net [$iterm getNet]
-    set branch [new_net ""]
-    touch $net
-    $iterm disconnect
-    connect $iterm $branch
-    spare_connect [$delay findITerm A] $net
-    spare_connect [$delay findITerm X] $branch
-    lappend spare_report [format "%-28s %-18s %-36s %6.1f" "hold at $pin" sg13g2_dlygate4sd3_1 [$delay getName] \
-      [expr {$distance / double($dbu)}]]
+    spare_in_front $delay $iterm "hold at $pin" $distance
     note [format "%s: hold slack %.3f ns, spare %s placed in front" $pin $slack [$delay getName]]
     lappend used $delay
   }
@@ -445,14 +451,7 @@ proc spare_taps {insts limit} {
         continue
       }
       lassign [take_spare buf_4 $best] buffer distance
-      set tap [new_net ""]
-      touch $net
-      $iterm disconnect
-      connect $iterm $tap
-      spare_connect [$buffer findITerm A] $net
-      spare_connect [$buffer findITerm X] $tap
-      lappend spare_report [format "%-28s %-18s %-36s %6.1f" "tap of [$net getName]" sg13g2_buf_4 [$buffer getName] \
-        [expr {$distance / double($dbu)}]]
+      spare_in_front $buffer $iterm "tap of [$net getName]" $distance
       incr taps
     }
   }
