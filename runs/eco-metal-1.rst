@@ -90,3 +90,23 @@ its own output before it is accepted.
 Fanout: the two base nets are equal-signature cuts of the change, chosen as
 the nearest equal net. The cut now prefers an equal net with room under the
 limit (commit f3d71d5), not yet run.
+
+Second attempt at the held layers (eco-metal-1b)
+------------------------------------------------
+
+The same change on the same base, with the 16 nets of the change that have
+shapes on Metal5 or above (read from the base's DEF) left with their wires
+as routed, not fixed and not destroyed, so that the router would mend them
+and keep what it does not need to move. The route did not converge: 372
+violations after the first pass, 77 after 23 iterations, and then the
+router stopped in its post-processing on one of the kept nets::
+
+    INSTTERM: (INST/CELL/TERM/NET) spare_header_sdfrbpq_1_5 sg13g2_sdfrbpq_1 Q scan_q_spare_header_sdfrbpq_1_5
+    [INFO DRT-0180] Post processing.
+    [ERROR DRT-0206] checkConnectivity error.
+
+The kept wire still reached the pin that its net had lost, and the router,
+limited to Metal2 to Metal4, could neither use nor remove the net's Via4
+and Metal5 pieces. The flow keeps the first attempt's behaviour. A third
+attempt must cut the lost pin's branch out of the wire before the route and
+keep the rest fixed.

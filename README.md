@@ -27,10 +27,17 @@ runs/route-7.png is the layout of release 1.0.
   with the release bars for both, every project check passing (run
   release-1.1, runs/release-1.1.txt: 2 h 35 min on 15 cores). Its figures
   equal those of runs signoff-5 and signoff-5-inhibit to the last digit
-  shown. Release 1.1 is the clock structure designed from the floorplan
-  (issue 14); three of its six clock targets are missed and listed under
-  *Open*. Later commits change documents, run records and a trial that the
-  flow runs only where `CLOCK_WINDOW` is set.
+  shown. Release 1.1 is the clock structure designed from the floorplan;
+  three of its six clock targets are missed and listed under *Open*. Its
+  inhibit revision is a placement ECO (54 cells added, one removed).
+- **Release 1.2 is not made.** Main now builds release 1.2's design: spare
+  cells in the base (*Specification*, *Spare cells*), the clock window in
+  the timing ECO's second round, and the inhibit revision as a metal-only
+  change on the spares (doc/eco.rst). Its base signs off in trial route-10
+  (below); its metal-only inhibit revision does not yet, and on main `make
+  signoff` ends with the inhibit revision failing sign-off (runs
+  eco-metal-1 and eco-metal-2). Release 1.1 stays the hand-off until a
+  clean-checkout release run of both revisions passes.
 - **Release 1.0** is commit 6364983. `make -j2 signoff
   SIGNOFF_FLAGS=--release` from that commit ended SIGNOFF PASS with the
   release bars for both revisions (runs/release-1.0.txt). It stays
