@@ -348,6 +348,63 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 845,815
      - 54.0% final
+   * - spares-1 (placement stage with spare cells; trials spare1 to
+       spare4 in the record)
+     - 600a27e (RTL 6a75cda)
+     - placement
+     - -0.001
+     - -0.001
+     - not repaired
+     - 0
+     -
+     - 751,602 and 26,467 of spares
+     - 52.2% placed, 52.7% with spares
+   * - route-9 (first base with spares, clock window in the second timing
+       ECO round), no release bars
+     - 600a27e (RTL 6a75cda)
+     - sign-off FAIL: crossings (fabric spares' reset), record
+     - +0.091
+     - 0
+     - met at every corner (+0.081)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 871,785
+     - 52.2% placed
+   * - eco-metal-1 (metal-only inhibit revision on route-9), no release
+       bars
+     - 183903e (RTL 6a75cda and its patch)
+     - sign-off FAIL: frozen layers, electrical, routing, lvs, drc,
+       crossings (runs/eco-metal-1.rst)
+     - met
+     - 0
+     - met
+     - 0
+     - 2 Metal2 shorts
+     - 0 cells added or moved
+     -
+   * - route-10 (base with spares, fabric reset fixed, window slew bound),
+       no release bars
+     - 49f6a1f with the window of 183903e (RTL 6a75cda)
+     - sign-off: 28 checks pass, record fails; own base checks pass
+       (runs/route-10.rst)
+     - +0.053
+     - 0
+     - met at every corner (+0.083)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 871,952
+     - 52.2% placed, 52.7% with spares
+   * - eco-metal-2 (metal-only inhibit revision on route-10), no release
+       bars
+     - 910dff9 (RTL 6a75cda and its patch)
+     - sign-off FAIL: frozen layers (Metal5 and Via4 on 23 nets)
+     - see record
+     - 0
+     - see record
+     - 0
+     - see record
+     - 0 cells added or moved
+     -
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -370,8 +427,12 @@ of the inhibit ECO* (eco-inhibit-1.rst), *Clock-pin slew at lone sinks,
 route-7* (route-7.rst, with sign-off run signoff-4), *The kit's extra
 DRC rules in strips* (drc-extra-1.rst), *Trial trees of the release 1.1
 clock structure* (cts-2.rst), *Route-8: the release 1.1 clock structure
-to sign-off* (route-8.rst) and *Window-1: clock window ECO on the routed
-release 1.1 database* (window-1.rst).
+to sign-off* (route-8.rst), *Window-1: clock window ECO on the routed
+release 1.1 database* (window-1.rst), *Spares-1: spare cells in the base*
+(spares-1.rst), *Eco-metal-1: the inhibit revision as a metal-only change*
+(eco-metal-1.rst, with eco-metal-2), *Route-10: the base with spare cells
+to sign-off* (route-10.rst) and *Repeat-1: does the global-route stage
+repeat on this machine?* (repeat-1.rst).
 
 Release 1.0 is commit 6364983, whose release run (runs/release-1.0.txt)
 signed off both revisions with the release bars. Release 1.1 is commit

@@ -10,14 +10,18 @@ multiply-accumulate lanes. Samples come in on the north edge, 16-bit
 magnitudes with gate and bin tags leave on the south edge, and a 32-bit
 AHB-Lite port on the west edge controls it.
 
-![routed layout](runs/route-8.png)
+![routed layout](runs/route-10.png)
 
-The routed layout of run route-8 (release 1.1; run release-1.1 rebuilt it
-from a clean checkout with the same sign-off figures): the two SRAM rows along the north and south edges with their pins facing the spine, the read
-registers in a band along every bank's pin edge, the datapath between the
-coefficient pairs, the solver and the control at the west end. The clock
-trunk runs along the spine's centre line (*Specification*, *Clock tree*).
-runs/route-7.png is the layout of release 1.0.
+The routed layout of trial route-10, the base of release 1.2's design (main,
+commit 910dff9 for the base): the two SRAM rows along the north and south
+edges with their pins facing the spine, the read registers in a band along
+every bank's pin edge, the datapath between the coefficient pairs, the
+solver and the control at the west end, and the spare cells in blue: four
+staggered rows of clusters over the spine, one in each pocket's port window,
+one at the west end and the reserve along the writer's write multiplexers.
+The clock trunk runs along the spine's centre line (*Specification*, *Clock
+tree*). runs/route-8.png is the layout of release 1.1 and runs/route-7.png
+that of release 1.0.
 
 ## Releases and what is signed off
 
@@ -90,66 +94,100 @@ corner (bank 9 enable; release 1.0: 0.083 ns, bank 2 address), and the
 least hold of the block is +0.087 ns at an SRAM write-data pin
 (runs/risk-route-8.txt).
 
+Release 1.2's design, base revision (trial route-10, no release bars,
+runs/route-10.rst), against release 1.1:
+
+| figure | release 1.2 target | release 1.1 (release-1.1) | trial route-10 |
+|---|---|---|---|
+| setup, slow | slack >= 0 | +0.059 ns | +0.053 ns |
+| hold, fast | slack >= 0 | +0.087 ns | +0.083 ns |
+| `clock_skew_ns` | at most 0.5 ns | 0.539 ns | 0.501 ns, missed by 0.6 ps |
+| `port_skew_ns` | at most 300 ps | 323 ps | **208 ps** |
+| mean insertion, slow | no worse than 2.490 ns | 2.490 ns | 2.524 ns, **worse** |
+| slow minus fast | no worse than 1.40 ns | 1.40 ns | 1.42 ns, **worse** |
+| clock-pin slew, typical | no worse than 114.1 ps | 114.1 ps | **107.9 ps** |
+| `clock_power_mw`, without the spare flip-flops' 0.445 mW | no worse than 7.46 mW | 7.46 mW | 7.51 mW, **worse** |
+| spares: generic cluster within 150 um of every register | met | none | **144 um worst** over 5,876 registers |
+| cell area, own cells placed / spares | | 751,408 um2 / none | 751,602 um2 / 26,467 um2 (2,205 cells) |
+| utilization placed, own cells / with spares | 52% | 52.2% | 52.2% / 52.7% |
+| sign-off verdict | SIGNOFF PASS, `--release` | PASS | 28 checks pass; `record` fails until runs/signoff.csv is renewed |
+| inhibit revision | metal-only, SIGNOFF PASS | placement ECO, PASS | 0 cells added or moved, every clock wire kept, equivalence proved; fails `frozen` (Metal5 and Via4 on 23 nets) and two Metal2 shorts (runs/eco-metal-1.rst) |
+
 ## What is closed and what is open
 
 Closed:
 
-- Release 1.1 clock structure (issue 14): trunk from the pin to the centre
-  of the strip on Metal4 and Metal5 with `sg13g2_buf_16` every 900 um
-  (derived), a folded tree to eight taps on the macro columns, local trees
-  per tile, 94 clock gates cloned at tile edges (equivalence tried on a trial
-  netlist first), taps balanced by delay against a global route of the
-  trunk; trial trees recorded (runs/cts-2.rst), the routed run and its fixes
-  (runs/route-8.rst), specification's Clock tree section, design review rows
-  K1 to K6.
-- Release 1.1 (commit a412054): one clean-checkout `make -j2 signoff
-  SIGNOFF_FLAGS=--release` built both revisions and ended SIGNOFF PASS for
-  both with every project check passing (runs/release-1.1.txt). The inhibit
-  ECO ran on the new base with the same script, limits and frozen table (69
-  cells added or moved against 200; ports, pins, outline, clock tree and
-  placement unchanged), and its figures were recorded before the run
-  (runs/signoff.csv: setup +0.057 ns, hold +0.087 ns, clock spread 0.535 ns,
-  port registers 313 ps, IR 0.035% fed at the chip grid's crossings).
-- K5: sign-off's 465 ps of release 1.0 is the scan-out register of chain 2;
-  `make risk` now counts the scan ports too, gives sign-off's clock spread,
-  mean and port figures, and fails on a SPEF without a clock net's
-  parasitics (`tests/cases/spef_drop_net.py`).
-- Both sign-off configurations read the same `power.sources`.
-- Release 1.0, its extra-DRC results and everything closed with it
-  (runs/release-1.0.txt, runs/drc-extra-1.rst).
+- Release 1.1 clock structure: trunk from the pin to the centre of the
+  strip on Metal4 and Metal5 with `sg13g2_buf_16` every 900 um (derived), a
+  folded tree to eight taps on the macro columns, local trees per tile, 94
+  clock gates cloned at tile edges, taps balanced by delay against a global
+  route of the trunk (runs/cts-2.rst, runs/route-8.rst, design review rows
+  K1 to K6).
+- Release 1.1 (commit a412054), signed off from a clean checkout for both
+  revisions with every project check passing (runs/release-1.1.txt).
+- Spare cells in the base (*Specification*, *Spare cells*): 101 generic
+  clusters on staggered rows over the spine, in both pockets and at the
+  west end, two spare flip-flops on `clk_fabric`, and the reserve for the
+  inhibit change at the write multiplexers and on its three clock leaves,
+  2,205 cells and 26,467 um2 inserted after global placement, derived from
+  the base's own placement. `make spare_reach` puts every register within
+  150 um of a generic cluster (worst 144 um) and fails on a copy without
+  the pocket clusters (runs/spares-1.rst). `res_flag` leaves through a port
+  buffer. The spare list is a hand-off view (`mtd_spares.txt`,
+  doc/integration.rst). Design review rows M1 to M5.
+- The clock window's setup loss of trial window-1 is traced to a resized
+  clock buffer that did not fit where it stood (runs/window-1.rst); the
+  stage now runs in every timing ECO's second round, sizes a buffer up only
+  where it fits, and keeps the block's worst clock-pin slew. The flow has
+  no stage that runs only on an environment variable.
+- The metal-only inhibit change as a flow (flow/eco_inhibit.tcl,
+  flow/eco_spares.tcl, flow/eco_route.tcl, doc/eco.rst): the changed
+  netlist's cells are cut into spare kinds and moved onto the nearest free
+  spares, new registers onto spare flip-flops of their own clock gates,
+  fanout through spare buffers, hold and antennas with spare delay cells and
+  diodes, and a route on Metal1 to Metal4 in a session that reads every
+  other net back with fixed wires. On the route-9 and route-10 bases it
+  adds, moves and removes no cell, keeps every clock net's wires
+  (`scripts/clock_wires.py`, which fails on a moved wire), and sign-off's
+  equivalence check proves it.
+- The repeat study (runs/repeat-1.rst): on this machine the global-route
+  stage gives the same database under every perturbation tried, so the
+  other machine's difference is not reproduced here. The change now checks
+  the base's final DEF and GDS against `eco/base.sha256` (route-10's
+  digests, written by `make base_digest`) and stops on a mismatch; the GDS
+  is written without timestamps.
+- The README names no issue.
 
 Open:
 
-- Release 1.1 targets missed after the attempts recorded in runs/cts-2.rst
-  and runs/route-8.rst: the spread of the clock pins (0.539 ns against 0.5;
-  trials with balancing by latest sink, by mean and by leaf, 0.39 to 0.58 ns
-  on global routes), sign-off's port figure (323 ps against 300; the sample
-  input register `smp_data_q[0]` on the latest leaf of its tile), and the
-  clock power (7.46 mW against 6.7: buf_8 leaves, buf_4 leaves, buf_4 and
-  buf_8 without dummy loads, and buf_4 throughout, which met the power but
-  added 0.47 ns of latency and 0.19 ns of spread). The local trees' budget
-  of 1.1 ns is missed by about 0.7 ns: a centre tile of 1,000 to 1,440 sinks
-  puts three to four levels ahead of its clock gates and up to five below.
-- A fourth attempt at the spread and the port figure, a clock window ECO
-  in the timing ECO's second round (flow/clock_window.tcl, run only where
-  `CLOCK_WINDOW` is set), met both on the routed release 1.1 database
-  (trial window-1, runs/window-1.rst: spread 0.487 ns, port registers
-  256 ps; sign-off of the base without the release bars: SIGNOFF PASS)
-  but took setup from +0.059 to +0.010 ns, a loss not yet traced, and
-  left the clock power at 7.45 mW.
-  It is not part of release 1.1: a clean-checkout release run of both
-  revisions with it has not been made.
-- The trunk's non-default rule is taken off for the timing ECO's
-  incremental route (it left a trunk net open under the rule); the final
-  trunk keeps the wide wires of the route stage, but a net that the ECO
-  router touches gets default-width wires.
-- Metal density is not checked (no fill; the kit's density deck not run);
-  the kit's extra DRC rules were not run on the release 1.1 GDS.
-- Sign-off's `rtl` check rests 274 of 21,043 compare points on random
-  cycles (275 of 21,054 for the inhibit revision); four mutants survive within the bars (runs/mutants.rst).
+- **Release 1.2 is not made**, and release 1.1 stays the hand-off. The
+  metal-only inhibit revision fails sign-off's `[frozen]` layers: the 23
+  sample-bit nets that lose the write multiplexer pin and gain the spare
+  `nor2b` beside it lose their Metal5 and Via4 shapes with their wires.
+  Two attempts are recorded (runs/eco-metal-1.rst): destroying and
+  rerouting the nets (Metal5 and Via4 lost), and leaving them routed for
+  the router to mend (did not converge, DRT-0206). The third, cutting only
+  the lost pin's branch out of each wire and keeping the rest fixed, is not
+  built.
+- The metal-only route of eco-metal-1 left two Metal2 shorts over pins that
+  it joined, one the output of a spare gate over which the base had routed
+  a net, and its router did not report them. Spare outputs need their pin
+  access kept free in the base's route, and the change's route needs a
+  short check of its own.
+- Release 1.2 clock targets on trial route-10: the spread is 0.501 ns (0.6
+  ps over 0.5); the mean insertion delay (2.524 ns), the slow-minus-fast gap
+  (1.42 ns) and the clock power without the spare flip-flops (7.51 mW) are
+  worse than release 1.1's (2.490 ns, 1.40 ns, 7.46 mW), mostly by the
+  window's 99 delay buffers. Clock power stays over 6.7 mW.
+- runs/signoff.csv holds release 1.1's figures for the base; sign-off's
+  record check fails on route-10 until it is renewed with the release.
+- The kit's extra DRC rules were not run on any GDS of release 1.2's
+  design, nor on release 1.1's. Metal density is not checked.
+- A rebuild of release 1.1 on another machine gave figures up to 3% off;
+  the cause is not found (runs/repeat-1.rst).
+- Sign-off's `rtl` check rests some compare points on random cycles; four
+  mutants survive within the bars (runs/mutants.rst).
 - The core is 3.31:1 against "about 3.5:1" (reason in the specification).
-- The inhibit ECO's block-wide antenna check runs net by net (about 12
-  minutes a round).
 
 ## Building and testing
 
@@ -167,17 +205,21 @@ base revision, the full sign-off (`signoff run signoff/mtd.toml`, both modes,
 all corners) and the project's own checks: the scan shift through every
 chain, the four-state reset simulation, the floorplan and scan target check
 (utilization on the placed database, the rest on the final one), the
-hand-off views (build/mtd/handoff) and the known-risk slacks. Beside it, it
-builds the inhibit revision by ECO on the base's final database
-(mk/inhibit.mk, build/mtd_eco) and runs its sign-off
-(`signoff/mtd_inhibit.toml`), the ECO's cell count, scan shift, reset
-simulation, floorplan check and hand-off views (build/mtd_eco/handoff). The
-results are in build/mtd/checks and build/mtd_eco/checks. From an empty
-build/ the base to its final layout took about 80 minutes on 15 cores
-(placement 10 min, clock tree 7 min, global route 7 min, detailed route 16
-min, two timing ECO rounds 14 min), its sign-off and own checks about 25
-minutes, and the inhibit ECO about 50 minutes beside them, then the inhibit
-revision's sign-off. `make SIGNOFF_FLAGS=--record
+hand-off views (build/mtd/handoff, with the spare list), the known-risk
+slacks and the spare reach, each own check also on a bad input where it has
+one. Beside it, it builds the inhibit revision as a metal-only change on the
+base's final database (mk/inhibit.mk, build/mtd_eco), which first checks
+the base's DEF and GDS against `eco/base.sha256`, and runs its sign-off
+(`signoff/mtd_inhibit.toml`), the change's cell count, scan shift, reset
+simulation, floorplan check, hand-off views and the comparison of every
+clock net's wires with the base's. `make base_digest` writes
+`eco/base.sha256` from the base in build/. The results are in
+build/mtd/checks and build/mtd_eco/checks. On 15 cores, with other runs
+beside it, the base of route-10 took about 95 minutes from the global
+placement to its final layout (placement 6 min, clock tree 6, global route
+9, detailed route 26, two timing ECO rounds 21), its sign-off and own
+checks about 30 minutes, and the metal-only change about 25 minutes
+(mapping 5, route session 20) before its sign-off. `make SIGNOFF_FLAGS=--record
 -j2 signoff` also renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release`
 applies the release bars. `make drc_extra` and `make eco_drc_extra` run the
 kit's extra DRC rules on either GDS in vertical strips side by side
