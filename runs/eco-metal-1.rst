@@ -110,3 +110,30 @@ limited to Metal2 to Metal4, could neither use nor remove the net's Via4
 and Metal5 pieces. The flow keeps the first attempt's behaviour. A third
 attempt must cut the lost pin's branch out of the wire before the route and
 keep the rest fixed.
+
+Eco-metal-2: on the route-10 base
+---------------------------------
+
+The change's scripts of commit 910dff9 on route-10's final database (the
+base digests of eco/base.sha256), and the inhibit revision's sign-off
+without the release bars. The mapping took 48 spares again and one spare
+buffer as a tap; the equal-net cut with room under the fanout limit cleared
+the fanout misses; 20 spare diodes mended the antennas in one round; hold
+at the 36 endpoints needed no delay cell.
+
+::
+
+    PASS  0 cells added and moved (limit 200); macros, block pins, outline and clock tree unchanged
+    PASS  clock wires: 2600 clock nets, every wire as in the base
+    FAIL  frozen       10 of 12 items passed
+            fail layer/Metal5: 23 changes: net31718 (Via4_YX gone from 1212.48 884.1), net31724 (Via4_YX gone from 1272.96 845.04), ...
+    FAIL  lvs          10 of 11 items passed
+    FAIL  routing      4 of 7 items passed
+            fail shorts: 3 shorts: net31724 to u_hist[0].u_bank.wdata[17] on Metal2 at 1215.360 903.630 um, clknet_4_14__leaf_clk_gate_clone_68 to eco_inhibit_net_39 on Metal2 at 1848.000 384.930 um, eco_inhibit_net_4 to net31570 on Metal3 at 1588.080 868.560 um
+    PASS  electrical, slack, corners, crossings, equiv, clocks, constrained, exceptions, sdc, drc, antenna, placement, grid, bench, coverage, power, gatesim, macros
+
+One of the three shorts is on a clock leaf of the base over the output of a
+spare ``nand2`` (``spare_g100_nand2_1_3``), which confirms the diagnosis
+above: a spare output has no protected access in the base's route. The
+remaining checks of this run (``rtl``, ``mutants``, ``ir``) had not ended
+when this record was written.

@@ -84,8 +84,10 @@ Sign-off's figures, base revision, mode ``func``:
      - FAIL: crossings, record
      - FAIL: record only
 
-The record check fails because runs/signoff.csv held release 1.1's cell
-area, power and excepted endpoints; the spares add 26,467 um2 and the
+The record check failed because runs/signoff.csv held release 1.1's cell
+area, power and excepted endpoints, and it was then renewed from route-10's
+final database (``signoff run signoff/mtd.toml --only
+slack,power,routing,size,placement,constrained,exceptions --record``); the spares add 26,467 um2 and the
 spare flip-flops' clock pins 0.445 mW (the sum over the 109 spare
 flip-flops in sign-off's power report). Without them the clock power is
 7.51 mW, 0.05 mW over release 1.1. The window's delay buffers raise the mean

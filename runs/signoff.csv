@@ -1,18 +1,18 @@
 name,figure,value
 mtd,bench_gate_cycles,48
-mtd,cell_area_um2,846011
+mtd,cell_area_um2,871952
 mtd,core_area_um2,5.37589e+06
 mtd,die_area_um2,5.4201e+06
-mtd,excepted_endpoints,9738
+mtd,excepted_endpoints,9926
 mtd,exceptions,10
-mtd,hold_slack_ns,0.086586
+mtd,hold_slack_ns,0.083072
 mtd,max_delays_ns,10
 mtd,period_ns,10
-mtd,power_mw,13.6032
-mtd,setup_slack_ns,0.058515
+mtd,power_mw,14.5396
+mtd,setup_slack_ns,0.053479
 mtd,synth_cells,32233
-mtd,timed_endpoints,32648
-mtd,wire_length_um,3.81767e+06
+mtd,timed_endpoints,33071
+mtd,wire_length_um,3.86986e+06
 mtd_inhibit,bench_gate_cycles,48
 mtd_inhibit,cell_area_um2,846799
 mtd_inhibit,core_area_um2,5.37589e+06

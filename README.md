@@ -110,7 +110,7 @@ runs/route-10.rst), against release 1.1:
 | spares: generic cluster within 150 um of every register | met | none | **144 um worst** over 5,876 registers |
 | cell area, own cells placed / spares | | 751,408 um2 / none | 751,602 um2 / 26,467 um2 (2,205 cells) |
 | utilization placed, own cells / with spares | 52% | 52.2% | 52.2% / 52.7% |
-| sign-off verdict | SIGNOFF PASS, `--release` | PASS | 28 checks pass; `record` fails until runs/signoff.csv is renewed |
+| sign-off verdict | SIGNOFF PASS, `--release` | PASS | 28 checks pass; `record` failed on release 1.1's figures, which are now renewed from it |
 | inhibit revision | metal-only, SIGNOFF PASS | placement ECO, PASS | 0 cells added or moved, every clock wire kept, equivalence proved; fails `frozen` (Metal5 and Via4 on 23 nets) and two Metal2 shorts (runs/eco-metal-1.rst) |
 
 ## What is closed and what is open
@@ -179,8 +179,10 @@ Open:
   (1.42 ns) and the clock power without the spare flip-flops (7.51 mW) are
   worse than release 1.1's (2.490 ns, 1.40 ns, 7.46 mW), mostly by the
   window's 99 delay buffers. Clock power stays over 6.7 mW.
-- runs/signoff.csv holds release 1.1's figures for the base; sign-off's
-  record check fails on route-10 until it is renewed with the release.
+- runs/signoff.csv holds route-10's base figures (sign-off `--record` on
+  its final database, `--only slack,power,routing,size,placement,constrained,exceptions`);
+  its inhibit rows are still release 1.1's placement ECO and must be
+  renewed once the metal-only revision passes.
 - The kit's extra DRC rules were not run on any GDS of release 1.2's
   design, nor on release 1.1's. Metal density is not checked.
 - A rebuild of release 1.1 on another machine gave figures up to 3% off;
