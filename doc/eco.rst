@@ -291,3 +291,16 @@ Limits
        clock net's wires with the base's
    * - new flip-flops on existing leaves and chains
      - spare flip-flops on their clock gates' leaves, in their chains
+
+State of the revision
+---------------------
+
+On the route-10 base the change adds, moves and removes no cell, keeps
+every clock net's wires and is proved equivalent to the changed RTL, but it
+does not yet pass sign-off (runs/eco-metal-1.rst). The 23 sample-bit nets
+that lose a write multiplexer pin lose their Metal5 and Via4 shapes with
+their wires, and the route leaves shorts where a base net runs over the
+output pin of a spare that it joins. The first needs the lost pin's branch
+cut out of a wire that is otherwise kept fixed; the second needs the spare
+outputs' pin access kept free in the base's route. Release 1.1's placement
+ECO stays the shipped inhibit revision until then.
