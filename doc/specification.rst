@@ -481,6 +481,19 @@ non-default rule for the ECO's incremental route and keep the wide wires of
 the route stage, since the incremental router left one of them open under the
 rule (runs/route-8.rst).
 
+The timing ECO's second round also narrows the window of the clock pins
+(``flow/clock_window.tcl``). A port register more than 0.27 ns after the
+registers' mean gets its leaf buffer and that leaf's parent one size up,
+where the larger cell fits at its place without moving another cell and the
+slacks of the registers they clock stay above the margins. A net whose pins
+come more than 0.46 ns before the latest pin gets its driver one size
+smaller at a time, and then whole delay buffers, as long as the block's
+worst clock-pin slew, the latest pin and the slacks hold. The margins under
+0.3 and 0.5 ns allow for the reroute of the changed clock nets. On route-10
+the stage sized 271 drivers down and added 99 delay buffers. Its port
+registers were then 0.21 ns from the mean against release 1.1's 0.32, and
+its mean insertion delay 34 ps longer (runs/route-10.rst).
+
 Inhibit revision
 ----------------
 
