@@ -135,5 +135,9 @@ at the 36 endpoints needed no delay cell.
 One of the three shorts is on a clock leaf of the base over the output of a
 spare ``nand2`` (``spare_g100_nand2_1_3``), which confirms the diagnosis
 above: a spare output has no protected access in the base's route. The
-remaining checks of this run (``rtl``, ``mutants``, ``ir``) had not ended
-when this record was written.
+verdict::
+
+    SIGNOFF FAIL mtd_inhibit (not signed off): 26 passed; failed: frozen, routing, lvs, record; not applicable: lock, rebuilt, levels, faults
+
+``record`` compares with release 1.1's inhibit figures, which are not
+renewed; ``rtl``, ``mutants`` and ``ir`` pass.
