@@ -141,3 +141,25 @@ verdict::
 
 ``record`` compares with release 1.1's inhibit figures, which are not
 renewed; ``rtl``, ``mutants`` and ``ir`` pass.
+
+Third attempt at the held layers (eco-metal-3, stopped)
+-------------------------------------------------------
+
+On the route-10 base, with a scratch copy of the change's scripts: the 17
+nets of the change with Metal5 or Via4 shapes kept their wires as fixed, and
+the DEF that the route session reads lost only the 18 routing statements
+that met a pin the net had lost (its Via1 and Metal1 pieces at that pin),
+so that each net would keep everything but that branch. The route did not
+converge: 29 violations from the fourth to the eleventh iteration, 27 of
+them shorts between a new output net of a spare ``nor2b`` and the sample
+net whose pin it took over, for example::
+
+    violation type: Short
+        srcs: net:eco_inhibit_net_20 net:net31744
+
+The kept Metal2 piece that ran to the removed via still covers the
+multiplexer pin's access, so the new net has nowhere to land. The run was
+stopped at the eleventh iteration to keep the session's time. The next form
+of this attempt removes the whole branch from the lost pin back to the
+wire's nearest junction, on every layer under Metal5; its scripts are not
+in the flow.
