@@ -164,11 +164,12 @@ Open:
   metal-only inhibit revision fails sign-off's `[frozen]` layers: the 23
   sample-bit nets that lose the write multiplexer pin and gain the spare
   `nor2b` beside it lose their Metal5 and Via4 shapes with their wires.
-  Two attempts are recorded (runs/eco-metal-1.rst): destroying and
-  rerouting the nets (Metal5 and Via4 lost), and leaving them routed for
-  the router to mend (did not converge, DRT-0206). The third, cutting only
-  the lost pin's branch out of each wire and keeping the rest fixed, is not
-  built.
+  Three attempts are recorded (runs/eco-metal-1.rst): destroying and
+  rerouting the nets (Metal5 and Via4 lost), leaving them routed for the
+  router to mend (did not converge, DRT-0206), and keeping them fixed
+  without the lost pins' vias (29 violations, stopped: the kept Metal2
+  piece covers the multiplexer pin). Cutting the whole branch back to its
+  junction is the next form and is not built.
 - The metal-only route of eco-metal-1 left two Metal2 shorts over pins that
   it joined, one the output of a spare gate over which the base had routed
   a net, and its router did not report them. Spare outputs need their pin
