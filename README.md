@@ -184,8 +184,10 @@ Open:
   its final database, `--only slack,power,routing,size,placement,constrained,exceptions`);
   its inhibit rows are still release 1.1's placement ECO and must be
   renewed once the metal-only revision passes.
-- The kit's extra DRC rules were not run on any GDS of release 1.2's
-  design, nor on release 1.1's. Metal density is not checked.
+- The kit's extra DRC rules ran on route-10's base GDS with no marker
+  (runs/drc-extra-2-route10.txt, 40 min on 8 windows); they were not run on
+  an inhibit revision of release 1.2's design, which does not pass yet, nor
+  on release 1.1's GDS. Metal density is not checked.
 - A rebuild of release 1.1 on another machine gave figures up to 3% off;
   the cause is not found (runs/repeat-1.rst).
 - Sign-off's `rtl` check rests some compare points on random cycles; four
