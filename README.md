@@ -37,10 +37,12 @@ that of release 1.0.
 - **Release 1.2 is not made.** Main now builds release 1.2's design: spare
   cells in the base (*Specification*, *Spare cells*), the clock window in
   the timing ECO's second round, and the inhibit revision as a metal-only
-  change on the spares (doc/eco.rst). Its base signs off in trial route-10
-  (below); its metal-only inhibit revision does not yet, and on main `make
-  signoff` ends with the inhibit revision failing sign-off (runs
-  eco-metal-1 and eco-metal-2). Release 1.1 stays the hand-off until a
+  change on the spares (doc/eco.rst). In trial route-10 (below, no release
+  bars) its base passed every sign-off check but the record of figures,
+  which was then renewed from it, and every project base check; its
+  metal-only inhibit revision fails sign-off, so on main `make signoff`
+  ends with the inhibit revision failing (runs eco-metal-1 and
+  eco-metal-2). Release 1.1 stays the hand-off until a
   clean-checkout release run of both revisions passes.
 - **Release 1.0** is commit 6364983. `make -j2 signoff
   SIGNOFF_FLAGS=--release` from that commit ended SIGNOFF PASS with the
@@ -111,7 +113,7 @@ runs/route-10.rst), against release 1.1:
 | cell area, own cells placed / spares | | 751,408 um2 / none | 751,602 um2 / 26,467 um2 (2,205 cells) |
 | utilization placed, own cells / with spares | 52% | 52.2% | 52.2% / 52.7% |
 | sign-off verdict | SIGNOFF PASS, `--release` | PASS | 28 checks pass; `record` failed on release 1.1's figures, which are now renewed from it |
-| inhibit revision | metal-only, SIGNOFF PASS | placement ECO, PASS | 0 cells added or moved, every clock wire kept, equivalence proved; fails `frozen` (Metal5 and Via4 on 23 nets) and two Metal2 shorts (runs/eco-metal-1.rst) |
+| inhibit revision | metal-only, SIGNOFF PASS | placement ECO, PASS | 0 cells added or moved, every clock wire kept, equivalence proved; fails `frozen` (Metal5 and Via4 on 23 nets) and has three shorts over spare pins (runs/eco-metal-1.rst, eco-metal-2) |
 
 ## What is closed and what is open
 
