@@ -98,9 +98,10 @@ leaves that the window left alone.
 Project checks: scan shift through all eight chains (89 and 842 or 843
 flip-flops, the spares included), the four-state reset simulation and its
 bad input, the floorplan and scan check (utilization 52.2% on the design's
-own cells, spares 26,467 um2 more), and ``make spare_reach`` on the placed
-database (worst 144 um) passed. The hand-off views and the risk paths ran
-after the record figures were taken and are in the build, not here.
+own cells, spares 26,467 um2 more), ``make spare_reach`` on the placed
+database (worst 144 um, and failing on the copy without the pocket
+clusters), the hand-off views (12 views and the spare list) and the risk
+paths (failing on the SPEF without a clock net) passed.
 
 ::
 
