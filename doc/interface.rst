@@ -145,9 +145,10 @@ Each reset must be held low for at least 8 ``clk_fabric`` cycles (160 ns, 16
 A core reset clears every core register except the read-data holding
 register, drops the pattern state (no active and no pending pattern, solver
 idle), unframes the writer and stops any processing. Samples that arrive
-while the core is in reset are dropped. The core leaves reset at the second
-``clk_core`` edge after ``rst_core_n`` rises. The first sample word that is
-registered at that edge or later is taken.
+while the core is in reset are dropped. The synchronized reset rises at the
+second ``clk_core`` edge after ``rst_core_n`` rises, and the third edge is the
+core's first edge out of reset. The first sample word that is registered at
+the second edge or later is taken.
 
 A fabric reset clears the bus interface only. The core keeps running and keeps
 its registers. The held address, write flag and write data of the bus
@@ -317,11 +318,12 @@ edge at which ``ahb_hsel`` = 1, ``ahb_htrans[1]`` = 1 and ``ahb_hready`` = 1.
 IDLE and BUSY transfers get a zero-wait OKAY. Every accepted access crosses
 to the core, so it has wait states.
 
-An access is refused with ERROR, in the fabric, when ``ahb_hsize`` is not
+An access is refused with ERROR, in the fabric and in the two cycles after
+its address phase, when ``ahb_hsize`` is not
 3'b010, ``ahb_haddr[1:0]`` is not 0, the address is not in the register
 map, it writes a read-only register, or the fabric sees the core in reset
 (its synchronized ``core alive`` flag is 0). It is refused in the core when
-it writes ``GATES`` with a value outside 64 to 1,024, or sets ``START`` while
+it writes ``GATES`` with bits 10:0 outside 64 to 1,024, or sets ``START`` while
 the solver is busy. A refused access changes nothing.
 
 ERROR is two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` = 1, then
@@ -352,8 +354,8 @@ count on from the previous event:
 If, while the access waits and before the acknowledge arrives, the fabric
 sees ``core alive`` at 0, the access ends with ERROR and ``req`` goes to 0.
 ``core alive`` is a core flip-flop that is 0 in core reset and 1 from the
-first edge after it, read in the fabric through two ``clk_fabric``
-flip-flops.
+third ``clk_core`` edge after ``rst_core_n`` rises, read in the fabric through
+two ``clk_fabric`` flip-flops.
 
 While the fabric is in reset, ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1.
 The synchronized reset rises at the second ``clk_fabric`` edge after
@@ -474,8 +476,8 @@ any pending pattern, and starts the solver on the target pair: the pair that
 is not active after any activation at the same edge, or pair 0 when none is
 active. ``BUSY`` is 1 from A. At edge A + 16,384 the solver ends: ``BUSY``
 goes to 0 and the pattern becomes pending, or, if the pattern is rejected,
-``REJECTED`` is set and nothing is pending. The solver never writes the active
-pair.
+``REJECTED`` is set and nothing is pending. A ``START`` carried out at edge
+A + 16,384 is still refused. The solver never writes the active pair.
 
 Requests that meet
 ------------------
@@ -500,7 +502,9 @@ Requests that meet
    * - solver ends at the edge of a CPI's start event
      - the new pattern is pending only after that edge and is not activated
    * - write of ``GATES`` during a CPI
-     - used from the next time-0 header
+     - used from the first time-0 header handled after the write's edge
+   * - write of ``SCALE``
+     - used for results on the ports from the cycle after the write's edge
    * - write of ``TIMEp`` or ``STEP`` during a solve
      - used by the next ``START``
    * - a status bit set at the edge of a write that clears it
