@@ -59,10 +59,10 @@
       "+test=workload",
       "+test=conflict",
       "+test=reset_core",
-      "+test=reset_fabric",
+      "+test=reset_fabric,reset_fabric_bus",
       "+test=reset_both",
       "+test=errors",
-      "+test=pattern",
+      "+test=pattern,pattern_edge",
       "+test=solver",
       "+test=ahb",
       "+test=random +seed=1",

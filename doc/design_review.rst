@@ -166,10 +166,12 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
      - An access during or just after a fabric reset could be lost with an
        OKAY response.
      - serious
-     - In fabric reset the slave drives ``hreadyout`` 0 and ``hresp`` 1, and
-       1 and 1 in the first cycle after it, so any open data phase ends with
-       ERROR.
-     - ``reset_fabric``
+     - In fabric reset the slave drives ``hreadyout`` 1 and ``hresp`` 0, as
+       AHB-Lite asks, and its masters are IDLE. An address phase is taken
+       from the third ``clk_fabric`` edge after the release, the first edge
+       out of the synchronized reset, and the integration notes ask the
+       master to wait for it.
+     - ``reset_fabric``, ``reset_fabric_bus``
    * - R5
      - The Doppler frequencies of the bins were not defined.
      - serious
@@ -183,11 +185,14 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
        ``u_gate_seq.loaded_q[10]``), and no placement or repair margin
        removed it.
      - serious
-     - The compare is registered (commit 6a75cda), one flip-flop more; the
-       times settle before the start event reads the result, which two
-       assertions state (*Specification*, *Floorplan*). Ports unchanged.
-     - every run compares the ports with the reference model; assertions
-       ``slot_times_settled`` and ``pattern_settled_while_pending``
+     - The compare is registered in two flip-flops. Slots 1 to 10 never
+       change at the edge before a start event; slot 11 can, when its header
+       is followed at once by the header that cuts it, so it is compared
+       with the value that its register takes at that edge (*Specification*,
+       *Floorplan*). Ports unchanged.
+     - every run compares the ports with the reference model;
+       ``pattern_edge``; assertions ``slot_times_settled``,
+       ``last_time_followed`` and ``pattern_settled_while_pending``
    * - K1
      - The estimate counted 3.96 mm at 0.6 mm a stage as 1.3 ns; it is 6.6
        stages, 1.65 to 2.0 ns, and the pin at y = 935 um adds about 0.3 mm,

@@ -34,8 +34,11 @@ A word is handled as in *Interface*, with these additions.
    * - start event at which processing starts
      - the processing flag is loaded with the CPI's flag as it stood before
        the edge
-   * - result on the ports in cycle c
-     - ``res_flag`` is the processing flag as it stood in cycle c - 1
+   * - a pass starts
+     - the pass's flag is loaded with the processing flag, and travels with
+       the pass's gate and bin tags
+   * - result on the ports
+     - ``res_flag`` is the flag of the pass that formed the result
 
 A header that unframes the writer (a thirteenth pulse) or is dropped also
 loads the pulse's inhibit. This has no effect, because no data word is
@@ -44,22 +47,17 @@ processed for lack of a pattern, does not load the processing flag, and it
 gives no results. ``res_flag`` is 0 in every cycle without a result, as are
 the other result ports.
 
-The processing flag changes only at a start event, and the results of a CPI
-leave up to 19 + ``L`` cycles after its last pass has started, which is after
-its processing has ended. When a start event comes 1 to ``L`` + 6 edges after
-the edge at which the previous CPI's processing ended (1 to 10 at four
-lanes), the last results of that CPI carry the new CPI's flag. The next CPI
-can only start that early when its pulses were cut short (``SHORT_PULSE``),
-because a CPI of complete pulses at the legal sample rate takes longer to
-write (at least 62,400 cycles) than the previous one takes to process. The
-reference model gives the same outcome.
+A result leaves up to ``L`` + 7 edges after its CPI's processing has ended,
+and the next CPI can start processing before that when its pulses were cut
+short (``SHORT_PULSE``). Each result still carries its own CPI's flag,
+because the flag is a tag of its pass.
 
 Registers
 ---------
 
-The change holds three bits of state. The netlist gains a fourth flip-flop,
-the port register of ``res_flag``. In the base revision its input is a
-constant 0, so synthesis replaced it by a tie cell.
+The change adds 16 flip-flops at four lanes. The port register of
+``res_flag`` is one of them: in the base revision its input is a constant 0,
+so synthesis leaves it out.
 
 .. list-table::
    :header-rows: 1
@@ -67,24 +65,46 @@ constant 0, so synthesis replaced it by a tie cell.
    * - register
      - function
      - clock leaf
+     - reset
    * - ``u_writer.pulse_inhibit_q``
      - inhibit of the pulse being written
      - header leaf ``u_writer.u_header_clock_gate`` (enable: a header word)
+     - core
    * - ``u_writer.cpi_inhibit_q``
      - flag of the CPI being written
      - header leaf ``u_writer.u_header_clock_gate``
+     - core
    * - ``u_gate_seq.degraded_q``
      - flag of the CPI in processing
      - start leaf ``u_gate_seq.u_start_clock_gate`` (enable: processing
        starts)
+     - core
+   * - ``u_gate_seq.lane_flag_q``
+     - flag of the pass in the lane tags, loaded when a pass starts
+     - free ``clk_core`` tree
+     - core
+   * - ``u_lane[l].u_mac.tag_flag_q``, one a lane
+     - flag of the pass in the lane's tags
+     - tag leaf ``u_lane[l].u_mac.u_tag_gate``
+     - none
+   * - ``u_lane[l].u_mac.hold_flag_q``, one a lane
+     - flag of the lane's finished bin
+     - hold leaf ``u_lane[l].u_mac.u_hold_gate``
+     - none
+   * - ``u_magnitude.abs_flag_q``, ``order_flag_q``, ``sum_flag_q``
+     - flag of the bin in each stage of the magnitude unit
+     - leaves ``u_abs_gate``, ``u_order_gate`` and ``u_sum_gate``
+     - none
    * - ``u_result.res_flag``
      - ``res_flag`` port register
      - free ``clk_core`` tree, leaf of ``u_result.res_valid``
+     - core
 
-All four are reset to 0 by the core reset. The processing flag cannot sit on
-the header leaf. A CPI of complete pulses starts processing at slot 11's last
-data word, not at a header, and the next header can come after the CPI's
-first results have left.
+The flags in the lanes and the magnitude unit have no reset, as the gate and
+bin tags beside them, because ``res_flag`` is 0 in every cycle without a
+result. The processing flag cannot sit on the header leaf. A CPI of complete
+pulses starts processing at slot 11's last data word, not at a header, and
+the next header can come after the CPI's first results have left.
 
 Tests
 -----
@@ -95,9 +115,10 @@ flags of *Function*. The ports are compared with the model at every falling
 edge of ``clk_core``, and in every run ``res_flag`` must be 0 in each cycle
 without a result. Most base runs send random bits 31 to 24 in their headers,
 so they also meet inhibited pulses at random. ``eco/inhibit_design.patch`` gives
-the revision's design description the run ``+test=inhibit`` in place of the
-base's ``+test=inhibit_ignored``, because a bench holds at most twelve runs
-and the revision no longer ignores the bit.
+the revision's design description the run ``+test=inhibit,inhibit_boundary``
+in place of the base's ``+test=inhibit_ignored``, because a bench holds at
+most twelve runs and the revision no longer ignores the bit. Each test of a
+run starts from its own power-on.
 
 The ``inhibit`` run works at 64 gates with samples that depend only on slot
 and gate, so two CPIs of the same samples give the same magnitudes. Slot 0 of
@@ -128,7 +149,7 @@ word, and the other words faster.
    * - a start event d = 0 to ``L`` + 7 edges after the edge at which the
        previous CPI's processing ended, from a clean to an inhibited CPI and
        back
-     - each result's flag as below
+     - every result carries its own CPI's flag
    * - slot 11 cut short by the next CPI's time-0 header with the other flag,
        and by an inhibited thirteenth header
      - the cut CPI keeps the flag that it had before the header, and the next
@@ -141,48 +162,31 @@ word, and the other words faster.
 The early start event is the last data word of slot 11, placed from the
 model's end of processing. The new CPI has two words in each of slots 0 to 10
 and is written while the previous one is processed. When that processing ends
-at edge E, its last pass started in cycle E - 12, and lane ``l`` puts its
-result on the ports in cycle E + 8 + ``l``. With the start event at edge
-E + d, the result carries the new flag when E + 8 + ``l`` is at least
-E + d + 1, which is for d from 1 to 7 + ``l``. At d = 0 the new CPI is
-skipped. At four lanes the run counts these results of the last pass with the
-new flag.
+at edge E, lane ``l`` puts the last pass's result on the ports in cycle
+E + 8 + ``l``, so a start event at E + 1 to E + 7 + ``l`` comes before it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - d
-     - 0
-     - 1 to 7
-     - 8
-     - 9
-     - 10
-     - 11
-   * - results with the new flag
-     - 0
-     - 4
-     - 3
-     - 2
-     - 1
-     - 0
+The ``inhibit_boundary`` test repeats that case at the size where it matters
+most. CPI A has 288 gates and one word in each pulse, and a thirteenth header
+cuts slot 11 and starts its processing. ``GATES`` is then written to 64, and
+CPI B, written while A is processed at 80 cycles a word, has one word in each
+of slots 0 to 10 and 64 in slot 11, with its last word placed so that B's
+start event comes d = 1 to ``L`` + 6 edges after A's processing ends. A's end
+is predicted as its start + 3 + 12 ceil(16 G / ``L``) and checked against the
+model each time. It runs with A inhibited in slot 5 and B clean, and the
+reverse, and every result of A must carry A's flag and every result of B
+B's.
 
 The base bench keeps the run ``+test=inhibit_ignored``. It sends three CPIs
 of the same samples, with bit 31 set in no header, in slots 0, 5 and 11, and
 in every header, with random reserved bits. Every result has ``res_flag`` = 0,
 and the magnitudes of the three CPIs are equal.
 
-Mutants of the patched RTL are run on the patched bench. With the base's
-settings the draw misses the changed lines and gives the base's figures, 28
-of 30 caught and 18 of 20 in control logic, with the four survivors of the
-base. Draws held to ``mtd_writer``, ``mtd_gate_seq``, ``mtd_result`` and
-``mtd``, with every other module under ``[[mutants.keep]]``, reached five
-mutants of the change in the default draw and seeds 2 and 3. Four were
-caught: ``u_gate_seq.degraded_q`` inverted, ``u_result.res_flag`` stuck at 0,
-``load & flag`` stuck at 1, and the OR of ``cpi_inhibit_q`` with bit 31
-inverted. ``u_gate_seq.degraded_q`` without its reset survived. No test at
-the ports can see it, because the processing flag is loaded at every start of
-processing, before the CPI's first result, and ``res_flag`` is 0 without a
-result.
+Mutants of the patched RTL are run on the patched bench by the revision's
+sign-off, with the base's settings. Draws held to the change's modules were
+made on an earlier form of the patch, in which ``res_flag`` took the
+processing flag directly (``u_gate_seq.degraded_q`` without its reset
+survived there, since the flag is loaded at every start of processing before
+the CPI's first result), and have not been repeated on this form.
 
 Netlist change
 --------------

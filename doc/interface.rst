@@ -157,6 +157,16 @@ core's acknowledge and ``core alive`` flag, which follow the core's live
 levels while the fabric is in reset. The core's read-data holding register
 and its refusal flag have no reset either.
 
+While ``rst_fabric_n`` is low, ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0.
+An AHB-Lite master is IDLE in reset, so no transfer is presented to the block
+while ``rst_fabric_n`` is low. A data phase that is open when ``rst_fabric_n``
+falls is abandoned with the bus, and the core may still carry out its held
+access. The synchronized reset rises at the second ``clk_fabric`` edge after
+``rst_fabric_n`` rises, and the third edge is the bus interface's first edge
+out of reset. A master may address the block from that third edge on, and an
+address phase taken there is handled as any other access. An address phase
+at the first or second edge is outside these rules and is not taken.
+
 Sample input
 ------------
 
@@ -357,14 +367,6 @@ sees ``core alive`` at 0, the access ends with ERROR and ``req`` goes to 0.
 third ``clk_core`` edge after ``rst_core_n`` rises, read in the fabric through
 two ``clk_fabric`` flip-flops.
 
-While the fabric is in reset, ``ahb_hreadyout`` = 0 and ``ahb_hresp`` = 1.
-The synchronized reset rises at the second ``clk_fabric`` edge after
-``rst_fabric_n`` rises, and the third edge is the bus interface's first edge
-out of reset. In the cycle that begins at that third edge the outputs are 1
-and 1, which ends with ERROR any data phase that began before or during the
-reset. An address phase is taken from the fourth edge on, which ends that
-cycle, and is handled as any other access.
-
 Registers
 ---------
 
@@ -516,6 +518,6 @@ Requests that meet
    * - core reset while an access waits for its acknowledge
      - ERROR; a write may or may not have been made before the reset
    * - fabric reset while an access waits
-     - the core may still carry out the held access; the bus sees ERROR
-   * - an address phase in the cycle after the fabric leaves reset
+     - the data phase is abandoned; the core may still carry out the held access
+   * - an address phase at the third ``clk_fabric`` edge after ``rst_fabric_n`` rises
      - taken, and handled as any other access

@@ -229,14 +229,18 @@ to placement. The width is set by the rows, so the core is at least 4.22 mm
 wide. Its height follows from the area.
 
 The outline was fixed at RTL freeze, which is the RTL of commit 50e5cc8.
-The RTL has changed once since, in commit 6a75cda, where the compare of the
-pending pattern's times with the CPI's slot times is registered, one
-flip-flop more. The report line that asked for it is the setup miss of
-0.921 ns from ``u_gate_seq.pattern_times_q[129]`` to
+Since then the compare of the pending pattern's times with the CPI's slot
+times is registered, in two flip-flops. The report line that asked for it is
+the setup miss of 0.921 ns from ``u_gate_seq.pattern_times_q[129]`` to
 ``u_gate_seq.loaded_q[10]`` after the clock tree of run place-3, which no
-placement or repair margin removed. Every port stays cycle-exact against the
-reference model, the bench, the mutants and the equivalence check run on the
-changed RTL, and the outline stays as fixed.
+placement or repair margin removed. A start event always finds the writer in
+slot 11, so slots 1 to 10 never change at the edge before it. Slot 11's time
+changes at that edge when its header is followed at once by the header that
+cuts the slot, so slot 11 is compared with the value that its register takes
+at the edge. The bus interface's reset values have also changed
+(*Interface*, *Resets*). Every port stays cycle-exact against the reference
+model wherever *Interface* is unchanged, the bench, the mutants and the
+equivalence check run on the changed RTL, and the outline stays as fixed.
 Its placed cell area, before the clock tree and without fill, is 740,654 um2,
 as in run place-1 (commit 0bdb1d4, whose RTL differs only in where a
 function is declared) and again in route-2. With the macro area of 2,054,914 um2 at 52%, the core
@@ -311,8 +315,8 @@ stopped in repair (RSZ-2008), so the units only start in their areas.
 Spare cells
 -----------
 
-The base carries spare cells, so that a later change, the inhibit revision
-among them, can be made in the metal layers alone. They are inserted by the
+The base carries spare cells, so that a later change can be made in the
+metal layers alone. They are inserted by the
 placement stage after global placement and before scan stitching and the
 clock tree, so that the legalizer places them, the chains take their
 flip-flops and the trees balance their clock pins.
@@ -499,8 +503,16 @@ Inhibit revision
 
 The pulse-inhibit change taps bit 31 of the registered header word. With the
 bit set, the writer stores zeros for that pulse, and every result of that CPI
-raises ``res_flag``. It needs three flip-flops: the pulse's inhibit, the CPI's
-flag being gathered, and the flag of the CPI in processing, which loads at
-the start event on the sequencer's start leaf. The first two stand on the
-writer's header leaf. The base layout keeps room beside the writer's write
-path for the change's cells.
+raises ``res_flag``. The pulse's inhibit and the CPI's flag being gathered
+stand on the writer's header leaf, and the flag of the CPI in processing
+loads at the start event on the sequencer's start leaf. A result leaves up to
+``L`` + 7 edges after its CPI's processing has ended, when the next CPI may
+already have started, so the flag travels with each pass: one bit beside the
+gate and bin tags in the sequencer's lane tags, in each lane's tag and hold
+registers and in the magnitude unit's three stages, on the leaves of those
+registers. That makes 16 flip-flops with ``res_flag``'s port register at
+four lanes. The base layout keeps room beside the writer's write path for
+the change's cells. The reserve of spare cells holds six flip-flops, on the
+header, start and result leaves, which is too few for the lane and
+magnitude leaves, so the revision is made by a placement ECO (*Inhibit
+revision*).

@@ -6,7 +6,7 @@ diff -ruN a/design.json b/design.json
        "+test=random +seed=1",
        "+test=random +seed=2",
 -      "+test=inhibit_ignored"
-+      "+test=inhibit"
++      "+test=inhibit,inhibit_boundary"
      ]
    },
    "spec": "doc/interface.rst",

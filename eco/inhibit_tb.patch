@@ -17,7 +17,15 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
    int proc_gates, proc_pair;
    int proc_len [PULSES];
    logic next_cpi_seen;
-@@ -445,6 +447,8 @@
+@@ -389,6 +391,7 @@
+   longint ring_cycle [RING];
+   longint ring_re [RING], ring_im [RING];
+   int ring_gate [RING], ring_bin [RING];
++  logic ring_flag [RING];
+ 
+   // figures for the testbench
+   longint access_edge;
+@@ -445,6 +448,8 @@
        end
        cpi_gates <= 1024;
        wr_valid <= 0;
@@ -26,7 +34,7 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
  
        active <= 0;
        pending <= 0;
-@@ -453,6 +457,7 @@
+@@ -453,6 +458,7 @@
        pending_pair <= 0;
  
        processing <= 0;
@@ -34,7 +42,7 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
        read_full <= 0;
        read_last <= 0;
        store_count <= 0;
-@@ -522,6 +527,9 @@
+@@ -522,6 +528,9 @@
        wr_valid <= 0;
        if (in_valid) begin
          if (in_header) begin
@@ -44,7 +52,7 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
            if (in_data[23:0] == 0) begin
              if (framed && slot < 11)
                set_bits[ST_PULSE_COUNT] = 1;
-@@ -531,6 +539,7 @@
+@@ -531,6 +540,7 @@
              if (framed && slot == 11 && slot_len[11] < cpi_gates)
                start_event = 1;
              zero_header = 1;
@@ -52,7 +60,7 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
              framed <= 1;
              slot <= 0;
              slot_time[0] <= '0;
-@@ -542,6 +551,7 @@
+@@ -542,6 +552,7 @@
              if (slot_len[slot] < cpi_gates)
                set_bits[ST_SHORT_PULSE] = 1;
              slot <= slot + 1;
@@ -60,7 +68,7 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
              slot_time[slot + 1] <= in_data[23:0];
              slot_len[slot + 1] <= 0;
            end else begin
-@@ -559,7 +569,7 @@
+@@ -559,7 +570,7 @@
              wr_valid <= 1;
              wr_slot <= slot;
              wr_gate <= slot_len[slot];
@@ -69,7 +77,15 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
              slot_len[slot] <= slot_len[slot] + 1;
              if (slot == 11 && slot_len[11] + 1 == cpi_gates) begin
                start_event = 1;
-@@ -715,6 +725,7 @@
+@@ -670,6 +681,7 @@
+                   ring_im[ring_index] <= im;
+                   ring_gate[ring_index] <= g;
+                   ring_bin[ring_index] <= k;
++                  ring_flag[ring_index] <= proc_inhibit;
+                   if (k == 15)
+                     released++;
+                   if (j == 16 * proc_gates - 1)
+@@ -715,6 +727,7 @@
              if (!activated)
                set_bits[ST_PATTERN_KEPT] = 1;
              processing <= 1;
@@ -77,18 +93,18 @@ diff -ruN a/tb/mtd_model.sv b/tb/mtd_model.sv
              start_edge <= edge_now;
              proc_gates <= cpi_gates;
              proc_pair <= next_active_pair;
-@@ -776,6 +787,7 @@
+@@ -776,6 +789,7 @@
            res_mag <= 16'(magnitude(ring_re[index], ring_im[index]));
            res_gate <= 10'(ring_gate[index]);
            res_bin <= 4'(ring_bin[index]);
-+          res_flag <= proc_inhibit;
++          res_flag <= ring_flag[index];
            ring_valid[index] <= 0;
          end
        end
 diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 --- a/tb/mtd_tb.sv
 +++ b/tb/mtd_tb.sv
-@@ -256,6 +256,10 @@
+@@ -286,6 +286,10 @@
      if (model.core_defined && res_valid === 1'b1)
        results.push_back('{int'(res_gate), int'(res_bin), res_flag, res_mag});
  
@@ -99,7 +115,7 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
    // sample source
  
    typedef enum int {
-@@ -426,19 +430,24 @@
+@@ -456,19 +460,24 @@
      end
    endtask
  
@@ -129,7 +145,7 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
                          (p == 0) ? first_low : rest_low, (p == 0) ? first_high : rest_high);
    endtask
  
-@@ -1709,51 +1718,263 @@
+@@ -1987,51 +1996,343 @@
      expect_read(A_STATUS, 32'h0000_0001, STICKY_MASK, "time-0 header copies GATES as it stood");
    endtask
  
@@ -196,7 +212,6 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 -    int flagged_total = 0;
 -    int changed_total = 0;
 +    logic [11:0] inhibited [4] = '{12'h001, 12'h020, 12'h800, 12'h108};
-+    int last_pass_first = ((16 * 64 - 1) / LANES) * LANES;
 +    string moved_counts = "";
      input_noise = 0;
      scene = SCENE_FIXED;
@@ -309,10 +324,9 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 +    end
 +
 +    // The start event comes d edges after the edge at which the previous
-+    // CPI's processing ended. Its short pulses let it come that early. From
-+    // d = 1 on, each result of the last pass that leaves in cycle
-+    // start + 1 or later carries the new CPI's flag, which is lane l's for
-+    // d up to 7 + l; at d = 0 the new CPI is skipped.
++    // CPI's processing ended, before that CPI's last results have left. Its
++    // short pulses let it come that early. Each result keeps its own CPI's
++    // flag; at d = 0 the new CPI is skipped.
 +    clear_status();
 +    for (int d = 0; d <= LANES + 7; d++)
 +      for (int order = 0; order < 2; order++) begin
@@ -320,7 +334,6 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 +        bit new_flag = (order == 0);
 +        longint first_start;
 +        longint target;
-+        int wrong = 0;
 +        int moved = 0;
 +        results.delete();
 +        stream_sync(4);
@@ -349,23 +362,18 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 +        if (cpi_first.size() != ((d == 0) ? 1 : 2) || cpi_count[0] != 16 * 64)
 +          bench_error($sformatf("start %0d edges after the end: %0d CPIs of results", d, cpi_first.size()));
 +        else begin
-+          for (int i = 0; i < cpi_count[0]; i++) begin
-+            bit expected = (i >= last_pass_first && d >= 1 && d <= 7 + (i - last_pass_first)) ? new_flag : old_flag;
-+            if (results[i].flag !== expected)
-+              wrong++;
-+            if (i >= last_pass_first && results[i].flag === new_flag)
++          for (int i = 0; i < cpi_count[0]; i++)
++            if (results[i].flag !== old_flag)
 +              moved++;
-+          end
-+          if (wrong != 0)
++          if (moved != 0)
 +            bench_error($sformatf("start %0d edges after the end, flag %b to %b: %0d results with the wrong flag",
-+                                  d, old_flag, new_flag, wrong));
++                                  d, old_flag, new_flag, moved));
 +          if (d > 0)
 +            expect_cpi(1, new_flag, 64, $sformatf("CPI started %0d edges after the end", d));
 +        end
-+        if (order == 0)
-+          moved_counts = {moved_counts, $sformatf(" %0d", moved)};
++        moved_counts = {moved_counts, $sformatf(" %0d", moved)};
 +      end
-+    $display("inhibit: results of the last pass with the next CPI's flag, start 0 to %0d edges after the end:%s",
++    $display("inhibit: results with the next CPI's flag, start 0 to %0d edges after the end, from a clean and an inhibited CPI:%s",
 +             LANES + 7, moved_counts);
 +
 +    // slot 11 cut short by the next time-0 header, or by a thirteenth header
@@ -424,15 +432,104 @@ diff -ruN a/tb/mtd_tb.sv b/tb/mtd_tb.sv
 +    split_cpis();
 +    expect_cpi(0, 1'b0, 64, "clean CPI after the core reset");
 +    $display("inhibit: %0d results judged with res_flag 1 and %0d with 0", flagged_results, plain_results);
++  endtask
++
++  // CPI A of 288 gates with one word in each pulse, cut by a thirteenth
++  // header, then CPI B of 64 gates written while A is processed, at 80 cycles
++  // a word, with one word in each of slots 0 to 10. B's start event, slot 11's
++  // last word, comes d edges after the edge at which A's processing ends,
++  // while A's last results are still to leave. One of the two has an
++  // inhibited pulse in slot 5.
++  task automatic test_inhibit_boundary();
++    times_t times = stagger(3200, 3000, 3400, 3300);
++    logic [31:0] step = 32'h0123_4567;
++    int passes = (16 * 288 + LANES - 1) / LANES;
++    string wrong_counts = "";
++    int wrong_total = 0;
++    int judged = 0;
++    input_noise = 0;
++    scene = SCENE_FIXED;
++    power_on();
++    configure(64, 8, step);
++    start_solve(times, step);
++    wait_solver();
++    stream_sync(4);
++    send_cpi_marked(times, 64, '0, '0, 3, 6, 3, 6);
++    samples_quiet();
++    wait_processing_done();
++    clear_status();
++
++    for (int d = 1; d <= LANES + 6; d++)
++      for (int order = 0; order < 2; order++) begin
++        bit first_flag = (order == 0);
++        bit second_flag = (order == 1);
++        longint first_start;
++        longint first_end;
++        longint planned_end;
++        longint last_word;
++        int wrong = 0;
++        results.delete();
++        write_ok(A_GATES, 32'd288);
++        stream_sync(4);
++        cpi_number++;
++        for (int p = 0; p < PULSES; p++)
++          send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], first_flag && p == 5, 0, 1, 80, 80);
++        send_marked_pulse(12, 24'd77777, 0, 0, 0, 80, 80);
++        samples_quiet();
++        wait_core(2);
++        first_start = model.start_edge;
++        write_ok(A_GATES, 32'd64);
++
++        // A's passes start every 12 cycles from the fourth cycle of
++        // processing. B's words come 80 cycles apart up to the last, which is
++        // placed once the model has scheduled A's last pass.
++        planned_end = first_start + 3 + 12 * passes;
++        last_word = planned_end + d - 1;
++        stream_at = last_word - 80 * 86;
++        cpi_number++;
++        for (int p = 0; p < PULSES; p++)
++          send_marked_pulse(p, (p == 0) ? 24'd0 : times[p], second_flag && p == 5, 0, (p == 11) ? 63 : 1, 80, 80);
++        samples_quiet();
++        while (model.proc_end <= first_start)
++          @(negedge clk_core);
++        first_end = model.proc_end;
++        if (first_end != planned_end)
++          bench_error($sformatf("processing of 288 gates started at edge %0d ended at %0d, not %0d",
++                                first_start, first_end, planned_end));
++        word_at(first_end + d - 1, 0, sample_word(11, 63));
++        samples_quiet();
++        wait_core(2);
++        if (model.start_edge != first_end + d)
++          bench_error($sformatf("start event planned for edge %0d came at %0d", first_end + d, model.start_edge));
++        wait_processing_done();
++        expect_status(32'h0004_004C, "CPI started after the end of a cut one");
++        clear_status();
++
++        split_cpis();
++        if (cpi_first.size() != 2)
++          bench_error($sformatf("start %0d edges after the end: %0d CPIs of results", d, cpi_first.size()));
++        if (cpi_first.size() > 0)
++          for (int i = cpi_first[0]; i < cpi_first[0] + cpi_count[0]; i++)
++            wrong += int'(results[i].flag !== first_flag);
++        judged += results.size();
++        expect_cpi(0, first_flag, 288, $sformatf("CPI of 288 gates, inhibit %b, next start %0d edges after its end", first_flag, d));
++        expect_cpi(1, second_flag, 64, $sformatf("CPI of 64 gates, inhibit %b, started %0d edges after the end", second_flag, d));
++        wrong_counts = {wrong_counts, $sformatf(" %0d", wrong)};
++        wrong_total += wrong;
++      end
++    $display("inhibit_boundary: results of the CPI of 288 gates with the next CPI's flag, start 1 to %0d edges after its end, from an inhibited and a clean CPI:%s",
++             LANES + 6, wrong_counts);
++    $display("inhibit_boundary: %0d of %0d results with the next CPI's flag", wrong_total, judged);
    endtask
  
    task automatic test_random();
-@@ -1838,7 +2059,7 @@
+@@ -2094,7 +2395,8 @@
        "solver": test_solver();
        "ahb": test_ahb();
        "random": test_random();
 -      "inhibit_ignored": test_inhibit_ignored();
 +      "inhibit": test_inhibit();
-       default: bench_error($sformatf("unknown test %s", test_name));
++      "inhibit_boundary": test_inhibit_boundary();
+       default: bench_error($sformatf("unknown test %s", name));
      endcase
      wait_core(50);

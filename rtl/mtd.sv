@@ -157,6 +157,7 @@ module mtd #(
   logic [9:0]   wr_gate;
   logic [31:0]  wr_data;
   logic [263:0] slot_time;
+  logic [23:0]  last_time_next;
   logic [131:0] slot_len;
   logic [10:0]  cpi_gates;
   logic         start_event;
@@ -177,6 +178,7 @@ module mtd #(
     .wr_gate(wr_gate),
     .wr_data(wr_data),
     .slot_time(slot_time),
+    .last_time_next(last_time_next),
     .slot_len(slot_len),
     .cpi_gates(cpi_gates),
     .start_event(start_event),
@@ -221,6 +223,7 @@ module mtd #(
     .wr_slot(wr_slot),
     .wr_gate(wr_gate),
     .slot_time(slot_time),
+    .last_time_next(last_time_next),
     .slot_len(slot_len),
     .cpi_gates(cpi_gates),
     .start_event(start_event),

@@ -115,10 +115,10 @@ module mtd_ahb
   // state, handshake and response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= ERROR_FIRST;
+      state <= IDLE;
       req <= 1'b0;
-      hreadyout <= 1'b0;
-      hresp <= 1'b1;
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
       hrdata <= '0;
     end else begin
       state <= state_next;

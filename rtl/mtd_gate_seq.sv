@@ -9,6 +9,7 @@ module mtd_gate_seq #(
   input  logic [3:0]          wr_slot,
   input  logic [9:0]          wr_gate,
   input  logic [263:0]        slot_time,
+  input  logic [23:0]         last_time_next,
   input  logic [131:0]        slot_len,
   input  logic [10:0]         cpi_gates,
   input  logic                start_event,
@@ -89,20 +90,25 @@ module mtd_gate_seq #(
 
   // The compare of the 264 time bits is registered. Unregistered, it set the start decision
   // and missed setup by 0.921 ns after the clock tree (run place-3, pattern_times_q[129] to
-  // loaded_q[10]). The register is exact wherever a pending pattern is checked: START drops the
-  // pending pattern at the edge at which it copies the times, and the slot times change only at
-  // headers of slots 1 to 11, never at the edge before a start event.
+  // loaded_q[10]). A start event always finds the writer in slot 11, so slots 1 to 10 never
+  // change at the edge before it, but slot 11's time can: its header may be followed at once
+  // by the header that cuts the slot. Slot 11 is therefore compared with the value that its
+  // register takes at this edge. START drops the pending pattern at the edge at which it
+  // copies the times, so the copy never changes under a pending pattern.
   logic times_equal_q;
+  logic last_equal_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       times_equal_q <= 1'b1;
+      last_equal_q <= 1'b1;
     end else begin
-      times_equal_q <= (pattern_times_q == slot_time);
+      times_equal_q <= (pattern_times_q[239:0] == slot_time[239:0]);
+      last_equal_q <= (pattern_times_q[263:240] == last_time_next);
     end
   end
 
-  assign times_match = times_equal_q;
+  assign times_match = times_equal_q & last_equal_q;
 
   // start decision
   logic start_go;
@@ -333,7 +339,9 @@ module mtd_gate_seq #(
   assign oldest_needed = (pass_q && !pass_end) ? 11'(lane_gate_q[0]) : next_index_q[14:4];
 
   slot_times_settled: assert property (@(posedge clk) disable iff (!rst_n)
-    !activate_check || $stable(slot_time));
+    !activate_check || $stable(slot_time[239:0]));
+  last_time_followed: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_time[263:240] == $past(last_time_next));
   read_never_meets_write: assert property (@(posedge clk)
     !(read_issue && (|bank_write)));
   capture_into_empty: assert property (@(posedge clk)

@@ -14,6 +14,7 @@ module mtd_writer (
   output logic [31:0]  wr_data,
 
   output logic [263:0] slot_time,
+  output logic [23:0]  last_time_next,
   output logic [131:0] slot_len,
   output logic [10:0]  cpi_gates,
 
@@ -173,6 +174,8 @@ module mtd_writer (
       slot_time[24*(slot-1) +: 24] = slot_time_q[slot];
     end
   end
+
+  assign last_time_next = (next_slot && slot_q == 4'd10) ? smp_data_q[23:0] : slot_time_q[11];
 
   assign cpi_gates = gates_q;
 
