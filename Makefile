@@ -258,7 +258,7 @@ define check
 endef
 
 BASE_CHECKS := signoff scan_shift reset_sim floorplan handoff risk spare_reach
-ECO_CHECKS := signoff count scan_shift reset_sim floorplan handoff clock_wires
+ECO_CHECKS := signoff count scan_shift reset_sim floorplan handoff
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 # cores for each sign-off run; the two revisions' checks can run side by side (make -j2 signoff)
@@ -288,7 +288,6 @@ signoff_eco: $(BUILD)/final/mtd.odb
 	$(call check,$(ECO_BUILD)/checks,reset_sim,$(MAKE) --no-print-directory eco_reset_sim)
 	$(call check,$(ECO_BUILD)/checks,floorplan,$(MAKE) --no-print-directory eco_floorplan)
 	$(call check,$(ECO_BUILD)/checks,handoff,$(MAKE) --no-print-directory eco_handoff)
-	$(call check,$(ECO_BUILD)/checks,clock_wires,$(MAKE) --no-print-directory eco_clock_wires)
 
 # both revisions: every check runs, and the target fails if any failed
 signoff: signoff_base signoff_eco

@@ -264,8 +264,9 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
        four write multiplexers, 32 ``nor2b_1`` and 16 more two-input gates.
        The change builds its fanout trees from spare ``buf_4`` and taps a
        base net only where a free one stands beside it.
-     - the change's spare map (reports/spare_map.txt) and sign-off's
-       electrical and slack checks of the inhibit revision
+     - run eco-metal-2 of the metal-only change (eco/metal/, outside the
+       build since the inhibit revision is a placement ECO): spare map,
+       sign-off's electrical and slack checks
    * - M2
      - Holding only the clock nets and Metal5 and above lets the router rip
        up base nets beside the change, which lost antenna margin and hold
@@ -276,9 +277,8 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
        change's route session, which the router never moves (a special net's
        wires are not read by the router at all, so that is not used); the
        change routes on Metal1 to Metal4; 44 spare diodes in the reserve.
-     - sign-off's ``[frozen]`` with ``base_layers`` and the held layers,
-       ``nets_rerouted``, its antenna and hold checks, and
-       ``scripts/clock_wires.py`` on every clock net
+     - run eco-metal-2: sign-off's ``[frozen]`` with ``base_layers`` failed
+       on 23 nets (runs/eco-metal-1.rst); open, and outside the build
    * - M3
      - ``res_flag`` was driven by a tie cell in the base, and a metal-only
        change can neither add the port buffer that sign-off wants nor
@@ -295,8 +295,8 @@ that covers it. Runs are the ``+test=`` names of the top-level testbench.
      - A ``dlygate4sd3_1`` in every cluster, with each multiplexer group and
        at each reserved flip-flop's data pin; each ``nor2b`` joins the
        multiplexer's own input net, after the base's hold buffers.
-     - sign-off's hold check of the inhibit revision at every corner; the
-       spare table by unit
+     - run eco-metal-2's hold check at every corner; the spare table by
+       unit
    * - M5
      - A grid over the spine alone leaves the pockets 200 to 400 um from a
        spare, and no spare flip-flop on ``clk_fabric``.

@@ -198,8 +198,9 @@ names do not. Each register's next-state function and each output is
 compared by a random simulation of 2,048 patterns in which register, macro
 and input port outputs are free variables and ``scan_en`` and ``test_mode``
 are 0. The registers whose function differs are ``u_writer.wr_data[31:0]``,
-the new registers are the four above, and the only changed output is
-``res_flag``.
+the new registers are the 16 above, and the only changed output is
+``res_flag``. The base's spare cells are not in the changed netlist and are
+left as they are.
 
 For a changed register the script first tries to rewire one input pin of its
 old cone, up to two cells before the register, on a path that no other logic
@@ -209,8 +210,11 @@ sample bit, and it now takes the output of a new ``nor2b`` gate of the sample
 bit and the pulse's inhibit. Otherwise, and for the new registers and the
 output, the new fan-in cone is copied into the database. Copying stops at
 any net of the base with the same function, at register and macro outputs,
-and at input ports. The edited database is compared again with the
-netlist, on new patterns.
+and at input ports. Gates that no longer drive anything are then removed.
+The base drives ``res_flag`` through a port buffer beside its pin, and the
+buffer's input leaves its tie cell for the new port register. The edited
+database is compared again with the netlist, on new patterns, before
+placement.
 
 The signatures draw each word of the base at its own density in each of 128
 groups of patterns (flow/eco_lib.tcl). With uniform patterns a cut at a base
@@ -218,64 +222,44 @@ net passed the script's own comparison but failed sign-off's ``equiv`` on
 ``u_writer.cpi_inhibit_q``, since the two differed only for a valid header
 word with a time of 0 (runs/eco-inhibit-1.rst).
 
-Spares
-------
+New flip-flops take the base's scan flip-flop (``sg13g2_sdfrbpq_1``). Each
+one joins the leaf net of its clock gate whose buffer lies nearest the mean
+place of its data pins, among the leaves with fewer than 8 sinks, and is
+placed beside that buffer. Its reset and scan enable are the nearest nets of
+the base's reset and scan enable trees that can take one more load, so that
+neither tree gains a buffer. It enters the scan chain just ahead of the
+nearest register on the same leaf and takes that register's scan input, so
+that the shift path between them stays on one leaf. The chain becomes one
+flip-flop longer.
 
-The revision is a metal-only change on the base of release 1.2. Every cell
-of the change is a spare of the base (*Specification*, *Spare cells*), and
-only connections change: no cell is added, moved, resized or removed, and
-the layers from Metal5 up keep every shape.
+Placement and routing
+---------------------
 
-The cone copy above builds the change as new cells of the changed netlist's
-own kinds, which are then moved onto spares. Each cell is cut into spare
-kinds where it has none of its own (an ``and2`` into a ``nand2`` and an
-``inv``, an ``a22oi`` into a ``nand2``, an ``inv`` and an ``a21oi``), each
-step takes the free spare of its kind nearest the cell's place, and the
-cell's connections are handed to it. A spare's input leaves its tie net,
-and its output joins the change's net. The rewired gates of the write
-register go first, since they stand on its write path. A new register takes
-a spare flip-flop whose clock comes from its own clock gate, found back
-through the tree's buffers (the header leaf for the pulse's inhibit and the
-CPI's flag, the start leaf for the processing flag, the free tree for
-``res_flag``). The spare is already on the core reset and in its chain, so
-no tree and no chain changes. Its data pin takes the new cone, and the
-register's loads join its output net beside the next scan input. The edited
-database is compared again with the changed netlist on new patterns, the
-spare flip-flops read as the registers that they stand for.
+Each new gate is placed at the mean place of the pins it connects to. Fill
+cells are removed, and every cell of the base is set ``LOCKED``.
+``repair_design`` then runs with every net outside the change marked
+``dont_touch``, so that only the change's nets are buffered for fanout and
+length, and ``detailed_placement`` legalizes the new cells. The base cells
+are set ``PLACED`` again and compared with their old places and sizes.
 
-A net of the change with more loads than the fanout limit of 8 gets a tree
-of spare ``buf_4``: its loads, taken in order along the axis, go in groups
-of seven to the free buffer nearest each group's centre. The pulse's
-inhibit (33 loads) is built so. A base net read by a new cell more than
-30 um from its nearest base pin is read through a spare buffer beside that
-pin when a free one stands within 30 um of it, and directly otherwise; the
-script says which. The base's ``res_flag`` port buffer takes the new
-register's output at its input, and the tie cell that drove it stays in
-place without a load. Base cells that no longer drive anything also stay.
+The route is incremental. ``global_route -start_incremental`` is called before
+the first edit. After placement the wires of every net that gained or lost a
+pin are removed with ``odb::dbWire_destroy``, and ``global_route
+-end_incremental`` and ``detailed_route`` route them again. The detailed
+router also rips up and reroutes base nets beside the change, so antennas
+are checked on the changed nets and on the whole block, against the list of
+nets that already broke the rule in the base before the change.
+``repair_antennas`` is not used, because it works on every net of the block.
+A changed net, or a base net that breaks the rule only after the change,
+gets an ``sg13g2_antennanp`` beside each of its loads, placed with the other
+cells locked, and is routed again in a second incremental round.
 
-Route
------
-
-The detailed router rips up and reroutes any routed net in its way, and it
-reads no wires of a net that is marked special, so it would route across
-them. The change therefore removes the wires of its own nets, marks every
-other routed net's wires as fixed, and writes the database as DEF. A second
-session (``flow/eco_route.tcl``) reads that DEF back, so that the router
-takes the base's wires as fixed shapes that it never moves, and routes the
-change with Metal2 to Metal4 as its layers. A net of the change that had
-Metal5 or Via4 shapes in the base loses them with its wire, which sign-off's
-``[frozen]`` layers would show. Antennas of the change's nets are mended
-with the nearest free spare diodes and a second route, and hold at the
-change's endpoints, on sign-off's parasitics of the routed change, with the
-nearest free spare delay cell in front of each pin under 0.08 ns. The wires
-are then marked as routed again, the base's ``dont_touch`` flags are set
-again, and the database, DEF, netlist and GDS are written. The fill is the
-base's.
-
-Before the change runs, the base's final DEF and GDS must have the digests
-of ``eco/base.sha256``, which are recorded with the release whose masks are
-made (``make base_digest``). A rebuild elsewhere that gives another base
-stops the change there.
+Hold at the change's endpoints is repaired on sign-off's parasitics. The
+routed change is written to ``build/mtd_eco/route/mtd.odb``, sign-off
+extracts it at each corner, and the session reads those parasitics. Each
+data and scan input of the change's registers with less than 0.08 ns of hold
+gets delay cells in front of it, which are placed and routed as above. Fill
+is then placed again, and the database, DEF, netlist and GDS are written.
 
 Limits
 ------
@@ -285,26 +269,27 @@ Limits
 
    * - limit
      - how it is kept
-   * - at most 200 cells added or moved; metal-only
-     - no cell is created or placed; ``count_changes`` and
-       ``scripts/eco_count.py`` count 0, and sign-off's ``[frozen]`` with
-       ``base_layers`` judges it
-   * - macros, pins, clock tree frozen
-     - no macro, port or clock cell is edited; the new registers are spare
-       sinks of the tree already; ``scripts/clock_wires.py`` compares every
-       clock net's wires with the base's
+   * - at most 200 cells added or moved
+     - counted after placement, after the diodes and after the hold repair;
+       the script stops above 200, and ``scripts/eco_count.py`` counts again
+       against the base database
+   * - macros and pins frozen
+     - no macro or port is edited; base cells are locked during placement
+   * - clock tree frozen
+     - new flip-flops join existing leaves; no clock cell is added, moved or
+       resized
    * - new flip-flops on existing leaves and chains
-     - spare flip-flops on their clock gates' leaves, in their chains
+     - as above; each chain that takes one is reported with its place
 
-State of the revision
----------------------
+Sign-off's ``[frozen]`` table (signoff/mtd_inhibit.toml) keeps the base's
+ports, pins, pin order, outline, clock tree and placement, with the 16 new
+flip-flops under ``except``.
 
-On the route-10 base the change adds, moves and removes no cell, keeps
-every clock net's wires and is proved equivalent to the changed RTL, but it
-does not yet pass sign-off (runs/eco-metal-1.rst). The 23 sample-bit nets
-that lose a write multiplexer pin lose their Metal5 and Via4 shapes with
-their wires, and the route leaves shorts where a base net runs over the
-output pin of a spare that it joins. The first needs the lost pin's branch
-cut out of a wire that is otherwise kept fixed; the second needs the spare
-outputs' pin access kept free in the base's route. Release 1.1's placement
-ECO stays the shipped inhibit revision until then.
+The metal-only form of the change, which maps the change onto the base's
+spare cells and routes it on Metal1 to Metal4 (eco/metal/), is not part of
+the build. It runs at commit 04e7935 with the previous patch, which has
+three new flip-flops. On that base it added, moved and removed no cell, but
+it failed sign-off's ``[frozen]`` layers and left shorts over spare output
+pins (runs/eco-metal-1.rst). The patch of this revision needs 16
+flip-flops on lane and magnitude leaves, which the base's spares do not
+offer.

@@ -168,12 +168,7 @@ proc db_signature {net} {
       }
       set value [::cell::$master/$pin {*}$values]
     } else {
-      # a spare flip-flop that stands for a new register reads as that register
-      set name [plain [$inst getName]]
-      if {[info exists ::register_of_spare($name)]} {
-        set name $::register_of_spare($name)
-      }
-      set value [free_variable pin:$name/$pin]
+      set value [free_variable pin:[plain [$inst getName]]/$pin]
     }
   }
   set db_signatures($net) $value
@@ -376,9 +371,6 @@ proc equal_nets {eco_net} {
   return [expr {[info exists equivalent($signature)] ? $equivalent($signature) : {}}]
 }
 
-# The nearest equal net that can take one more load under the fanout limit, or the nearest one
-# where none can: a new load on a full net breaks sign-off's fanout check, and a metal-only
-# change has no buffer of its own for it.
 proc nearest_net {nets anchor} {
   lassign $anchor x y
   set best ""
@@ -441,7 +433,7 @@ proc new_net {eco_net} {
 # from the changed netlist's cells where the base has none. With build set,
 # the net itself is always built.
 proc copy_net {eco_net anchor {build 0}} {
-  global mapped reserved equivalent eco_driver eco_master eco_pins eco_input db_inst
+  global mapped equivalent eco_driver eco_master eco_pins eco_input db_inst
   global new_flop_set rare_limit width block db created_insts scan_master
   if {[info exists mapped($eco_net)]} {
     return $mapped($eco_net)
@@ -472,7 +464,7 @@ proc copy_net {eco_net anchor {build 0}} {
     set mapped($eco_net) [[$db_inst($driver_inst) findITerm $driver_pin] getNet]
     return $mapped($eco_net)
   }
-  set net [expr {[info exists reserved($eco_net)] ? $reserved($eco_net) : [new_net $eco_net]}]
+  set net [new_net $eco_net]
   set mapped($eco_net) $net
   if {$from_new_flop} {
     set master [dict get $scan_master $eco_master($driver_inst)]
@@ -490,6 +482,12 @@ proc copy_net {eco_net anchor {build 0}} {
   }
   return $net
 }
+
+# outputs keep their port nets, whose old drivers are cut off; every port is
+# cut before any cone is copied
+
+# The cone of an output drives the port through a buffer of its own, as the
+# placement stage's buffer_ports gives every other port.
 
 # rewiring a changed register
 # Before a register's whole new cone is copied, one input pin of its old cone,
@@ -729,6 +727,73 @@ proc rewire_or_copy {name} {
   return 0
 }
 
+# dead gates: logic that no longer drives anything, followed back through its
+# inputs
+proc sweep {names} {
+  global block
+  set removed {}
+  while {[llength $names] > 0} {
+    set name [lindex $names end]
+    set names [lrange $names 0 end-1]
+    if {[string match __driver__* $name]} {
+      set inst [$block findInst [string range $name 10 end]]
+      set net ""
+    } else {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set loads 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        continue
+      }
+      set driver [output_iterm $net]
+      if {$driver eq ""} {
+        odb::dbNet_destroy $net
+        continue
+      }
+      set inst [$driver getInst]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set removable 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        if {[lindex [cell_function $master [[$iterm getMTerm] getName]] 0] ne "logic"} {
+          set removable 0
+        }
+        if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+          set removable 0
+        }
+      }
+    }
+    if {!$removable} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![$iterm isOutputSignal] && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend inputs [[$iterm getNet] getName]
+        touch [$iterm getNet]
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$net ne ""} {
+      odb::dbNet_destroy $net
+    }
+    lappend names {*}$inputs
+  }
+  return $removed
+}
+
 # the edited database against the changed netlist, at every register and
 # compared output
 proc netlist_mismatches {} {
@@ -739,9 +804,6 @@ proc netlist_mismatches {} {
       continue
     }
     set inst [$block findInst [escaped $name]]
-    if {$inst eq "NULL" && [info exists ::spare_of_register($name)]} {
-      set inst $::spare_of_register($name)
-    }
     if {$inst eq "NULL" || [eco_signature [dict get $eco_pins($name) D]] != [db_signature [[$inst findITerm D] getNet]]} {
       lappend mismatches $name
     }
@@ -803,6 +865,126 @@ proc average_places {insts} {
   }
 }
 
+# clock leaves
+# A new register joins the leaf net of its own clock gate (or of the free
+# tree of a clock port) whose buffer lies nearest, among leaves with fewer
+# loads than fanout_limit, and then stands beside that buffer. Loads count
+# every pin on the leaf, since a leaf can carry a diode or a clock gate beside
+# its registers.
+proc clock_leaves {source_net stop_at_gates} {
+  set leaves {}
+  set queue [list $source_net]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sinks 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "CLK" && [$inst findITerm D] ne "NULL"} {
+        incr sinks
+      } elseif {$pin eq "A" && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm X] getNet]
+      } elseif {$pin eq "CLK" && !$stop_at_gates} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves [list $net $loads]
+    }
+  }
+  return $leaves
+}
+
+proc join_clock_leaf {name} {
+  global block eco_pins eco_input eco_driver db_inst targets data_place clock_report fanout_limit dbu
+  set inst [$block findInst [escaped $name]]
+  set clock_net [dict get $eco_pins($name) CLK]
+  if {[info exists eco_input($clock_net)]} {
+    set source [[$block findBTerm $clock_net] getNet]
+    set gate $clock_net
+  } else {
+    set gate [lindex $eco_driver($clock_net) 0]
+    set source [[$db_inst($gate) findITerm GCLK] getNet]
+  }
+  lassign $targets($inst) x y
+  set best ""
+  foreach leaf [clock_leaves $source [info exists eco_input($clock_net)]] {
+    lassign $leaf net loads
+    if {$loads >= $fanout_limit} {
+      continue
+    }
+    lassign [inst_center [[output_iterm $net] getInst]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      set best_place [list $leaf_x $leaf_y]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 79 "$name: no leaf of $gate has room for another register"
+  }
+  connect [$inst findITerm CLK] $best
+  set data_place($inst) $targets($inst)
+  set targets($inst) $best_place
+  dict set clock_report $name [list $gate [$best getName] [format %.0f [expr {$best_distance / double($dbu)}]]]
+}
+
+# resets and scan enables
+# Each new register takes the nearest net of the base's reset tree, or of its
+# scan enable tree, that has room for one more load, so that no buffer of
+# those trees has to be added.
+proc spare_net {nets place limit} {
+  lassign $place x y
+  set best ""
+  foreach net $nets {
+    set driver [output_iterm $net]
+    if {$driver eq "" || [llength [$net getITerms]] - 1 >= $limit} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] net_x net_y
+    set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc scan_enable_nets {} {
+  global db_inst
+  set nets {}
+  foreach name [array names db_inst] {
+    set sce [$db_inst($name) findITerm SCE]
+    if {$sce ne "NULL" && [$sce getNet] ne "NULL"} {
+      dict set nets [$sce getNet] 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc join_reset_and_enable {name reset_nets enable_nets} {
+  global block targets fanout_limit
+  set inst [$block findInst [escaped $name]]
+  set reset [spare_net $reset_nets $targets($inst) $fanout_limit]
+  set enable [spare_net $enable_nets $targets($inst) $fanout_limit]
+  if {$reset eq "" || $enable eq ""} {
+    utl::error FLW 80 "$name: no reset or scan enable net with room for another load"
+  }
+  connect [$inst findITerm RESET_B] $reset
+  connect [$inst findITerm SCE] $enable
+}
+
 # scan chains
 # A chain is followed back from a net through scan flip-flops (SCD) and
 # single-input cells (buffers, delay cells) to its scan input port.
@@ -832,6 +1014,11 @@ proc chain_back {net} {
   return [list none $flops]
 }
 
+proc chain_place {inst} {
+  lassign [chain_back [[$inst findITerm SCD] getNet]] port flops
+  return [list $port [llength $flops]]
+}
+
 # every chain from its scan output port, as chain index, length, first and
 # last flip-flop
 proc scan_chains {} {
@@ -858,6 +1045,174 @@ proc write_chain_report {chains path} {
     puts $file [format "chain %d  %4d flip-flops  first %s  last %s" $index $length $first $last]
   }
   close $file
+}
+
+# The new register goes into the chain just ahead of a register on its own
+# leaf and takes that register's scan input, so the shift path between them
+# stays on one leaf.
+proc join_scan_chain {name} {
+  global block targets created_insts chain_report
+  set inst [$block findInst [escaped $name]]
+  lassign $targets($inst) x y
+  set follower ""
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $inst || [$other findITerm SCD] eq "NULL" || [dict exists $created_insts $other]} {
+      continue
+    }
+    lassign [inst_center $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$follower eq "" || $distance < $follower_distance} {
+      set follower $other
+      set follower_distance $distance
+    }
+  }
+  if {$follower eq ""} {
+    utl::error FLW 81 "$name: no scan register on its leaf"
+  }
+  set scan_in [[$follower findITerm SCD] getNet]
+  connect [$inst findITerm SCD] $scan_in
+  [$follower findITerm SCD] disconnect
+  connect [$follower findITerm SCD] [[$inst findITerm Q] getNet]
+  touch $scan_in
+  lassign [chain_place $inst] chain position
+  dict set chain_report $name [list $chain $position [$follower getName]]
+}
+
+# free area near a place, from the fill of the base
+proc free_area {place radius} {
+  global fill_boxes dbu
+  lassign $place x y
+  set area 0
+  foreach box $fill_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x1 > $x - $radius && $x0 < $x + $radius && $y1 > $y - $radius && $y0 < $y + $radius} {
+      set area [expr {$area + double($x1 - $x0) * ($y1 - $y0)}]
+    }
+  }
+  return [format "(%.1f, %.1f) um, %.0f um2 free" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+    [expr {$area / $dbu / $dbu}]]
+}
+
+# taps on base nets
+# A new cell that reads a base net far from every base pin of that net would
+# add a long wire to it and slow the base paths through it. Such a reader
+# takes the net through a new buffer beside the nearest of those pins
+# instead, and so does every reader of an input port, which must meet only
+# buffers. A rewired gate's input that kept the old net, and the clock, reset,
+# scan enable and scan pins of new flip-flops, which were chosen by place, are
+# left as they are.
+proc isolate_taps {insts limit buffer_master} {
+  global base_insts base_nets targets kept_routes
+  set taps 0
+  foreach inst $insts {
+    lassign $targets($inst) x y
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL" \
+            || ![dict exists $base_nets [$net getName]] \
+            || [[$iterm getMTerm] getName] in {CLK RESET_B SCE SCD} || [dict exists $kept_routes $iterm]} {
+        continue
+      }
+      set port 0
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set port 1
+        }
+      }
+      set best ""
+      foreach other [$net getITerms] {
+        if {![dict exists $base_insts [[$other getInst] getName]]} {
+          continue
+        }
+        lassign [inst_center [$other getInst]] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best [list $other_x $other_y]
+          set best_distance $distance
+        }
+      }
+      if {$best eq "" || (!$port && $best_distance <= $limit)} {
+        continue
+      }
+      set buffer [new_cell $buffer_master $best]
+      set targets($buffer) $best
+      dict set ::fixed_targets $buffer 1
+      set tap [new_net ""]
+      connect [$buffer findITerm A] $net
+      $iterm disconnect
+      connect $iterm $tap
+      connect [$buffer findITerm X] $tap
+      incr taps
+    }
+  }
+  return $taps
+}
+
+# placement with the base held
+# Every placed cell outside the given set is locked, so that only those cells
+# move, and is set PLACED again afterwards.
+proc lock_placed {} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {insts} {
+  foreach inst $insts {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc place_at_targets {insts} {
+  global targets
+  foreach inst $insts {
+    lassign $targets($inst) x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Only the nets of the change are open to repair_design, which buffers their
+# fanout and long wires. Their base drivers are held too, so that they are
+# buffered rather than resized: a resized hold delay cell of the base would
+# take its delay from a base path.
+proc repair_change_nets {} {
+  global block touched_nets base_insts
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $touched_nets [$net getName]]} {
+      if {![$net isDoNotTouch]} {
+        lappend held $net
+      }
+      continue
+    }
+    set driver [output_iterm $net]
+    if {$driver ne "" && [dict exists $base_insts [[$driver getInst] getName]] && ![[$driver getInst] isDoNotTouch]} {
+      lappend held [$driver getInst]
+    }
+  }
+  foreach object [lsort -unique $held] {
+    $object setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  repair_design
+  foreach object [lsort -unique $held] {
+    $object setDoNotTouch 0
+  }
+}
+
+proc check_legal {report} {
+  set violations [check_placement -verbose -report_file_name $report]
+  if {$violations > 0} {
+    utl::error FLW 82 "$violations placement violations"
+  }
 }
 
 # added and moved cells against the base, with the limit on both
@@ -922,6 +1277,30 @@ proc record_base_places {} {
   }
 }
 
+# incremental route
+# The wires of the given nets are removed, and global_route -end_incremental
+# and detailed_route route them again. global_route -start_incremental must
+# have been called before the edits.
+proc reroute {names drc_report} {
+  global block out_dir route_end_iteration
+  set rerouted 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion.rpt
+  detailed_route -output_drc $out_dir/reports/$drc_report \
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+  return $rerouted
+}
+
 proc antenna_nets {names} {
   global block
   set nets {}
@@ -933,11 +1312,125 @@ proc antenna_nets {names} {
   return $nets
 }
 
-# slacks at named pins
+# signal nets of the whole block that break the antenna rule
+proc block_antenna_nets {} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[check_antennas -net [$net getName]] > 0} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# the changed nets that break the rule, and every base net that breaks it now
+# but did not in the base (base_antenna_nets, read before the change): the
+# incremental router also reroutes base nets beside the change
+proc change_antenna_nets {names} {
+  global base_antenna_nets
+  set nets [antenna_nets $names]
+  foreach name [block_antenna_nets] {
+    if {[lsearch -exact $base_antenna_nets $name] < 0 && [lsearch -exact $nets $name] < 0} {
+      lappend nets $name
+    }
+  }
+  return $nets
+}
+
+# antennas on the changed nets
+# repair_antennas works on every net, and on a base that is not clean it adds
+# diodes far beyond the change. A changed net, or a base net that the
+# incremental route left breaking the rule, gets a diode beside each of its
+# loads instead, and is routed again. The router can reroute other nets on
+# the way, so the whole block is checked again after each round.
+proc repair_change_antennas {names diode_master stage} {
+  global block db antenna_route_rounds
+  for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+    set nets [change_antenna_nets $names]
+    note "$stage, antenna round $round: changed or rerouted nets that break the rule: [llength $nets] ([join $nets {, }])"
+    if {[llength $nets] == 0} {
+      return
+    }
+    global_route -start_incremental
+    set placed {}
+    foreach name $nets {
+      set net [$block findNet $name]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set diode [odb::dbInst_create $block [$db findMaster $diode_master] [new_diode_name]]
+        [$diode findITerm A] connect $net
+        lassign [inst_center [$iterm getInst]] x y
+        $diode setLocation $x $y
+        lappend placed $diode
+      }
+    }
+    set locked [lock_placed]
+    unlock $placed
+    detailed_placement
+    unlock $locked
+    global_connect
+    reroute $nets drc_antennas.rpt
+    note "$stage, antenna round $round: [llength $placed] diodes added"
+  }
+  set left [change_antenna_nets $names]
+  note "$stage: changed or rerouted nets still breaking the antenna rule: [llength $left] ([join $left {, }])"
+}
+
+proc new_diode_name {} {
+  global block eco_prefix
+  set index 1
+  while {[$block findInst ${eco_prefix}_diode_$index] ne "NULL"} {
+    incr index
+  }
+  return ${eco_prefix}_diode_$index
+}
+
+# hold at named pins
+# A pin whose hold slack at any corner is under the margin gets a delay cell
+# in front of it, beside its cell, until it meets the margin or has
+# max_cells of them. insert_buffer appends a number to the names it is
+# given, so each new cell is found as the driver of its pin. Returns the new
+# cells.
 proc pin_hold_slack {pin} {
   return [get_property [sta::find_pin $pin] slack_min]
 }
 
 proc pin_setup_slack {pin} {
   return [get_property [sta::find_pin $pin] slack_max]
+}
+
+proc repair_pin_hold {pins margin delay_master max_cells} {
+  global block eco_prefix
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    lassign [inst_center $inst] x y
+    for {set count 0} {$count < $max_cells} {incr count} {
+      set slack [pin_hold_slack $pin]
+      if {$slack >= $margin} {
+        break
+      }
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $delay_master \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name ${eco_prefix}_hold_ -net_name ${eco_prefix}_hold_net_
+      set cell [[output_iterm [$iterm getNet]] getInst]
+      lappend added $cell
+      foreach cell_pin [$cell getITerms] {
+        if {[$cell_pin getNet] ne "NULL"} {
+          touch [$cell_pin getNet]
+        }
+      }
+      note [format "%s: hold slack %.3f ns, %s placed in front" $pin $slack [$cell getName]]
+    }
+  }
+  return $added
 }

@@ -181,7 +181,15 @@ foreach line [split $slew_text \n] {
   if {$pin eq "" || $pin eq "NULL"} {
     continue
   }
-  set net [[sta::sta_to_db_pin $pin] getNet]
+  # an output port is no instance pin: its driver is that of the port's net
+  set db_pin [sta::sta_to_db_pin $pin]
+  if {$db_pin ne "NULL"} {
+    set net [$db_pin getNet]
+  } elseif {[$block findBTerm $name] ne "NULL"} {
+    set net [[$block findBTerm $name] getNet]
+  } else {
+    continue
+  }
   if {$net eq "NULL"} {
     continue
   }

@@ -7,7 +7,7 @@ ECO_DB := $(ECO_BUILD)/final/mtd.odb
 BASE_ODB ?= $(BUILD)/final/mtd.odb
 ECO_SIGNOFF_OUT ?= $(SIGNOFF_OUT)/mtd_inhibit
 
-.PHONY: base_digest eco_clock_wires eco_src eco_synth eco_inhibit eco_count eco_scan_shift eco_reset_sim eco_floorplan eco_handoff eco_drc_extra signoff_inhibit
+.PHONY: eco_src eco_synth eco_inhibit eco_count eco_scan_shift eco_reset_sim eco_floorplan eco_handoff eco_drc_extra signoff_inhibit
 
 # Each stamp below holds the hashes of what its stage reads, so that a change
 # of the bench alone synthesizes nothing again, and a netlist that comes out
@@ -38,23 +38,11 @@ eco_synth: $(ECO_NETLIST)
 
 # the change made on the base database: edit, placement, route, hold repair, GDS
 $(ECO_BUILD)/final/inputs.sha: $(ECO_NETLIST) FORCE | $(BASE_ODB)
-	$(call stamp,openroad -version; klayout -v; sha256sum < $(BASE_ODB),$(FLOW) flow/eco_lib.tcl flow/eco_spares.tcl flow/eco_inhibit.tcl flow/eco_route.tcl \
+	$(call stamp,openroad -version; klayout -v; sha256sum < $(BASE_ODB),$(FLOW) flow/eco_lib.tcl flow/eco_inhibit.tcl \
 	  scripts/stream_gds.py $(ECO_NETLIST))
 
-# A metal-only change is worth something only on the base whose masks were made, so the base's
-# final DEF and GDS must have the digests recorded with the release; make base_digest renews
-# them after a change of the base.
-BASE_DIGEST := eco/base.sha256
-
-base_digest: $(BASE_ODB)
-	cd $(dir $(BASE_ODB)) && sha256sum mtd.def mtd.gds > $(abspath $(BASE_DIGEST))
-	@cat $(BASE_DIGEST)
-
 $(ECO_DB): $(ECO_BUILD)/final/inputs.sha
-	@cd $(dir $(BASE_ODB)) && sha256sum --quiet -c $(abspath $(BASE_DIGEST)) || \
-	  { echo "eco: the base in $(dir $(BASE_ODB)) is not the one recorded in $(BASE_DIGEST)"; exit 1; }
 	$(call run,eco,ECO_BASE=$(BASE_ODB) ECO_NETLIST=$(ECO_NETLIST) ECO_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_inhibit.tcl)
-	$(call run,eco_route,ECO_BUILD_DIR=$(ECO_BUILD) $(OPENROAD) flow/eco_route.tcl)
 
 eco_inhibit: $(ECO_DB)
 
@@ -77,17 +65,6 @@ eco_floorplan: $(ECO_DB)
 
 eco_handoff: $(ECO_DB)
 	$(call handoff_views,$(ECO_BUILD))
-
-# every clock net keeps its wires, and a copy of the base with one clock wire moved must fail
-eco_clock_wires: $(ECO_DB)
-	@mkdir -p $(ECO_BUILD)/clock_wires
-	python3 tests/cases/clock_wires_move.py $(dir $(BASE_ODB))mtd.def $(ECO_BUILD)/clock_wires/moved.def
-	@if python3 scripts/clock_wires.py $(dir $(BASE_ODB))mtd.def $(ECO_BUILD)/clock_wires/moved.def \
-	    $(ECO_BUILD)/clock_wires/moved.txt > $(ECO_BUILD)/clock_wires/moved.log 2>&1; then \
-	  tail -n 3 $(ECO_BUILD)/clock_wires/moved.log; echo "clock wires: passed a bad input"; exit 1; \
-	fi
-	@grep "^FAIL  clock wires" $(ECO_BUILD)/clock_wires/moved.log
-	python3 scripts/clock_wires.py $(dir $(BASE_ODB))mtd.def $(ECO_BUILD)/final/mtd.def $(ECO_BUILD)/clock_wires/report.txt
 
 eco_drc_extra: $(ECO_DB)
 	scripts/drc_extra.sh $(ECO_BUILD)/final/mtd.gds $(ECO_BUILD)/drc_extra

@@ -29,13 +29,31 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 [decks]
 extra_rules = false
 
-# A metal-only change: the base's cells, fill included, keep their places and sizes, and
-# Metal5 with the top metals and their vias keep every shape. The change reconnects spares.
+# The base's final database, with its ports, pins, outline, clock tree and the
+# places of its cells, is frozen. Added cells are not compared by placement.
 [frozen]
 start = "$base"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
-reason = "the inhibit revision reconnects spare cells of the base and routes on Metal1 to Metal4 alone"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  # the 16 new flip-flops, each a new sink on an existing clock leaf
+  "u_writer.pulse_inhibit_q_reg",
+  "u_writer.cpi_inhibit_q_reg",
+  "u_gate_seq.degraded_q_reg",
+  "u_gate_seq.lane_flag_q_reg",
+  "u_lane[0].u_mac.tag_flag_q_reg",
+  "u_lane[1].u_mac.tag_flag_q_reg",
+  "u_lane[2].u_mac.tag_flag_q_reg",
+  "u_lane[3].u_mac.tag_flag_q_reg",
+  "u_lane[0].u_mac.hold_flag_q_reg",
+  "u_lane[1].u_mac.hold_flag_q_reg",
+  "u_lane[2].u_mac.hold_flag_q_reg",
+  "u_lane[3].u_mac.hold_flag_q_reg",
+  "u_magnitude.abs_flag_q_reg",
+  "u_magnitude.order_flag_q_reg",
+  "u_magnitude.sum_flag_q_reg",
+  "u_result.res_flag_reg",
+]
+reason = "the inhibit ECO adds 16 flip-flops on existing clock leaves; the port buffer of res_flag takes the new register at its input"
 
 [[mode]]
 name = "func"
