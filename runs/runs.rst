@@ -6,8 +6,9 @@ at the slow corner (1.08 V, 125 C) with 5% derates and 300 ps of setup
 uncertainty, and hold figures at the fast corner unless a row says
 otherwise. Up to place-1 the clocks are ideal and hold is not yet repaired.
 
-The RTL was frozen as of commit 50e5cc8 and changed once, in commit 6a75cda
-(the registered pattern-time compare, run place-3). The RTL commit column
+The RTL was frozen as of commit 50e5cc8 and changed in commit 6a75cda (the
+registered pattern-time compare, run place-3) and in commit cdea12a (three
+faults mended, runs/faults-1.rst). The RTL commit column
 names the flow's commit from route-2 on. From route-3 on, routed figures are
 sign-off's extraction (run correlation-1).
 
@@ -405,6 +406,29 @@ sign-off's extraction (run correlation-1).
      - see record
      - 0 cells added or moved
      -
+   * - route-11 (mended RTL, base with spares), no release bars
+     - cdea12a (flow b2629f4)
+     - sign-off with ``--record``: SIGNOFF PASS (runs/route-11.rst); own
+       base checks pass but for the spare reach (156 um)
+     - +0.231
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 871,601
+     - 52.2% placed, 52.7% with spares
+   * - eco-inhibit-2 (mended patch, placement ECO on route-11), no release
+       bars
+     - cdea12a and its patch (flow b2629f4)
+     - sign-off with ``--record``: SIGNOFF PASS, 100 cells added, none
+       moved (runs/eco-inhibit-2.rst)
+     - +0.231
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC
+     - 873,312
+     -
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -431,8 +455,11 @@ to sign-off* (route-8.rst), *Window-1: clock window ECO on the routed
 release 1.1 database* (window-1.rst), *Spares-1: spare cells in the base*
 (spares-1.rst), *Eco-metal-1: the inhibit revision as a metal-only change*
 (eco-metal-1.rst, with eco-metal-2), *Route-10: the base with spare cells
-to sign-off* (route-10.rst) and *Repeat-1: does the global-route stage
-repeat on this machine?* (repeat-1.rst).
+to sign-off* (route-10.rst), *Repeat-1: does the global-route stage
+repeat on this machine?* (repeat-1.rst), *Faults-1: three RTL faults, their
+tests before and after the mends* (faults-1.rst), *Route-11: the base of the
+mended RTL to sign-off* (route-11.rst) and *Eco-inhibit-2: the mended
+inhibit patch as a placement ECO on route-11* (eco-inhibit-2.rst).
 
 Release 1.0 is commit 6364983, whose release run (runs/release-1.0.txt)
 signed off both revisions with the release bars. Release 1.1 is commit
