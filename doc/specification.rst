@@ -341,7 +341,9 @@ edge, and one at the west end beside the bus registers, with two more
 flip-flops on ``clk_fabric``. The trunk on the spine's centre line lies
 between the middle rows. The reach is checked by ``scripts/spare_reach.py``
 over every register of both clocks on the placed database, by the shortest
-route around the macros and their halos.
+route around the macros and their halos. The rows do not cover the 50 um
+gap between a pair's banks, where the placer may put a register: on
+route-11 one lane register stands there, 156 um from the nearest cluster.
 
 The reserve serves the inhibit change, sized from the cell list of its
 placement ECO (release 1.1: 32 ``nor2b``, 7 gates of the flags, 4
