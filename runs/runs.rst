@@ -429,6 +429,18 @@ sign-off's extraction (run correlation-1).
      - 0 router, 0 antenna nets, 0 DRC
      - 873,312
      -
+   * - release-1.3 (clean checkout, both revisions), release bars
+     - b2629f4 (RTL cdea12a), runs/ of 2a5d846
+     - full sign-off of both revisions from an empty build/, SIGNOFF PASS
+       for both (runs/release-1.3.txt); own checks pass but the spare
+       reach (156 um)
+     - +0.231 (inhibit +0.231)
+     - 0
+     - met at every corner (+0.082)
+     - 0
+     - 0 router, 0 antenna nets, 0 DRC; extra rules 0 on the base
+     - 871,601 (inhibit 873,312)
+     - 52.2% placed, 52.7% with spares
 
 From cts-1 on, clocks are propagated. The route-1 and route-2 detailed-route
 figures rest on the platform's extraction rules for both corners and are
@@ -464,4 +476,6 @@ inhibit patch as a placement ECO on route-11* (eco-inhibit-2.rst).
 Release 1.0 is commit 6364983, whose release run (runs/release-1.0.txt)
 signed off both revisions with the release bars. Release 1.1 is commit
 a412054, whose release run (runs/release-1.1.txt) did the same from a clean
-checkout.
+checkout. Release 1.3 is commit b2629f4 (RTL of cdea12a), whose release run
+(runs/release-1.3.txt) signed off both revisions with the release bars from
+a clean checkout, with one project check, the spare reach, missed.

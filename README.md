@@ -24,16 +24,24 @@ layout of release 1.1 and runs/route-7.png that of release 1.0.
 
 ## Releases and what is signed off
 
-- **Release 1.3** is this design: release 1.1's clock structure with spare
-  cells in the base, three RTL faults mended (the bus outputs in fabric
-  reset, the pattern-time compare at a start event right after slot 11's
-  header, the inhibit flag of a CPI's last results; runs/faults-1.rst), and
-  the inhibit revision as a placement ECO again. Trial route-11 with
-  eco-inhibit-2 (commit 2a5d846 records them) ended SIGNOFF PASS for both
-  revisions without the release bars, and every project check passed but
-  the spare reach (below). The release run, `make -j2 signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout, is described under
-  *State of the release run*.
+- **Release 1.3** is commit b2629f4 (RTL of commit cdea12a) and is **the
+  hand-off**: release 1.1's clock structure with spare cells in the base,
+  three RTL faults mended (the bus outputs in fabric reset, the
+  pattern-time compare at a start event right after slot 11's header, the
+  inhibit flag of a CPI's last results; runs/faults-1.rst), and the
+  inhibit revision as a placement ECO again. `make -j2 signoff
+  SIGNOFF_FLAGS=--release` from a clean clone with an empty build/ and an
+  empty HOME built both revisions to GDS and ended **SIGNOFF PASS with the
+  release bars for both** (run release-1.3, runs/release-1.3.txt, 2 h 9
+  min). Every project check of that run passed but the spare reach, which
+  misses by 6 um (below), so `make signoff` ended with an error and the
+  release is not signed off in full; that item stands in signoff/pending.
+  The clone
+  was brought forward to commit 2a5d846, which changes only runs/ (the
+  recorded figures and records), before its sign-off stages. Its final DEF
+  and GDS equal those of trials route-11 and eco-inhibit-2 byte for byte,
+  and the kit's extra DRC rules found no marker on the base GDS
+  (runs/drc-extra-3-route11.txt).
 - **Release 1.2 is not made.** Its metal-only inhibit revision failed
   sign-off's `[frozen]` layers (runs/eco-metal-1.rst), and the mended
   inhibit patch needs 16 flip-flops on leaves where the base has no spare.
@@ -42,17 +50,18 @@ layout of release 1.1 and runs/route-7.png that of release 1.0.
 - **Release 1.1** is commit a412054. `make -j2 signoff
   SIGNOFF_FLAGS=--release` from a clean checkout of that commit ended
   SIGNOFF PASS for both revisions (runs/release-1.1.txt). It carries the
-  three RTL faults that release 1.3 mends.
+  three RTL faults that release 1.3 mends, and stays buildable from its
+  commit.
 - **Release 1.0** is commit 6364983 (runs/release-1.0.txt), with the same
   faults.
 
 ## Targets and results
 
 Base revision, mode `func`, sign-off's parasitics. Release 1.3's figures are
-trial route-11's (runs/route-11.rst), release 1.1's those of run
-release-1.1.
+those of run release-1.3, equal to trial route-11's (runs/route-11.rst);
+release 1.1's those of run release-1.1.
 
-| target | specification | release 1.1 | release 1.3 (route-11) |
+| target | specification | release 1.1 | release 1.3 |
 |---|---|---|---|
 | `clk_core` setup, slow corner, 5% OCV, 300 ps, func | slack >= 0 | +0.059 ns | +0.231 ns (typical +3.835, fast +4.984) |
 | hold, slow, typical and fast corners, func and shift | slack >= 0 | +0.286, +0.164, +0.087 ns | +0.277, +0.159, +0.082 ns |
@@ -73,7 +82,8 @@ release-1.1.
 | spare cluster within 150 um of every register | release 1.2 plan | none | 156 um at one of 5,877 registers, **missed** |
 | equivalence, gate-level simulation, mutants | proved, passing, 85% / 70% | proved; 24 of 24 | proved; 24 of 24; 93.3% / 90.0% |
 
-The inhibit revision (eco-inhibit-2, runs/eco-inhibit-2.rst) adds 100 cells
+The inhibit revision (run release-1.3, equal to eco-inhibit-2,
+runs/eco-inhibit-2.rst) adds 100 cells
 (limit 200) and moves and removes none, keeps the base's ports, pins, pin
 order, outline, clock tree and placement (sign-off's `[frozen]`), is proved
 equivalent to the patched RTL, and has setup +0.231 ns, hold +0.082 ns,
@@ -123,25 +133,14 @@ Open:
   final database; the difference is not traced (runs/route-11.rst).
 - The inhibit bench's runs took 41 s on a loaded machine, over the 40 s that
   sign-off asks for; sign-off notes it.
-- The kit's extra DRC rules were not run on release 1.3's GDS (route-10's
-  base GDS had no marker, runs/drc-extra-2-route10.txt). Metal density is
-  not checked.
+- The kit's extra DRC rules were not run on release 1.3's inhibit GDS (the
+  base GDS had no marker). Metal density is not checked.
 - A rebuild of release 1.1 on another machine gave figures up to 3% off;
   the cause is not found (runs/repeat-1.rst). Here, the release run's
-  databases equal route-11's bit for bit up to the first timing ECO.
+  final databases equal the trials' byte for byte.
 - Sign-off's `rtl` check rests some compare points on random cycles; four
   mutants survive within the bars (runs/mutants.rst).
 - The core is 3.31:1 against "about 3.5:1" (reason in the specification).
-
-## State of the release run
-
-The release run of release 1.3, `make -j2 signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit b2629f4 with an empty build/ and an empty
-HOME, started before the trial's figures were recorded; its clone was
-brought forward to commit 2a5d846, which changes only runs/ (the recorded
-figures and records), before its sign-off stages. Its databases equal
-route-11's bit for bit up to the first timing ECO. Its result is not in yet
-at this commit.
 
 ## Building and testing
 
