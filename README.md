@@ -140,6 +140,13 @@ Open:
   final databases equal the trials' byte for byte.
 - Sign-off's `rtl` check rests some compare points on random cycles; four
   mutants survive within the bars (runs/mutants.rst).
+- Weaknesses of the new tests: whether the core carried out each write
+  that a fabric reset dropped is not checked access by access;
+  `inhibit_boundary` predicts the end of processing and was run at four
+  and five lanes only; the bench releases resets at fixed phases, so the
+  edge count of *Interface* assumes that the synchronizer's first flip-flop
+  takes the release at the first edge. Mutant draws held to the inhibit
+  change's modules were not repeated on the mended patch (doc/eco.rst).
 - The core is 3.31:1 against "about 3.5:1" (reason in the specification).
 
 ## Building and testing
