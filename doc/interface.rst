@@ -505,8 +505,8 @@ Requests that meet
      - the new pattern is pending only after that edge and is not activated
    * - write of ``GATES`` during a CPI
      - used from the first time-0 header handled after the write's edge
-   * - write of ``SCALE``
-     - used for results on the ports from the cycle after the write's edge
+   * - write of ``SCALE`` carried out at edge C
+     - used for results on the ports from cycle C + 1
    * - write of ``TIMEp`` or ``STEP`` during a solve
      - used by the next ``START``
    * - a status bit set at the edge of a write that clears it
